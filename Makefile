@@ -12,7 +12,7 @@ RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R
 RESULTS    = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(FLOW_VARIANT)
 FLOORPLAN  = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 REPORTS    = $(WORK_HOME)/reports/ihp-sg13g2/sbs_top/$(FLOW_VARIANT)
-CTS_TCL    = $(addprefix $(ROOT)/flow/,trunk.tcl trunk_balance.tcl cts_post.tcl)
+CTS_TCL    = $(addprefix $(ROOT)/flow/,trunk.tcl trunk_balance.tcl ring_balance.tcl cts_post.tcl)
 ROUTE_TCL  = $(addprefix $(ROOT)/flow/,fastroute.tcl global_route_post.tcl)
 ECO_TCL    = $(ROOT)/flow/eco.tcl
 SETTINGS   = $(ROOT)/flow/config.mk $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(ROOT)/flow/trunk_report.tcl,$(wildcard $(ROOT)/flow/*.tcl)) $(ROOT)/constraints/func.sdc $(ROOT)/constraints/flow.sdc
@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
        SBS_NETLIST=$(NETLIST) SBS_FLOORPLAN=$(FLOORPLAN)
 
-.PHONY: synth floorplan place check-floorplan check-grid gated-share cts trunk-report route finish eco signoff clean-flow scan-sim xcheck
+.PHONY: synth floorplan place check-floorplan check-grid gated-share cts trunk-report route finish base-parasitics eco signoff clean-flow scan-sim xcheck
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -118,24 +118,30 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 # ----------------------------------------------------------------------------
 # Timing ECO
 # ----------------------------------------------------------------------------
-# The repaired database is written as 6_1_fill.odb of its own variant, and
-# the flow's final report and GDS are run there, so the base stays as routed.
-# The flow's SPEF is nominal and hides setup misses at maximum RC, so pass
-# sign-off's as ECO_SPEF=build/signoff_full/parasitics/%s_*.spef where a run
-# on the same database exists.
+# The routed database is extracted by the sign-off command alone, and the ECO
+# repairs on those parasitics, since the flow's SPEF is nominal and hides
+# setup misses at maximum RC. The repaired database is written as 6_1_fill.odb
+# of its own variant, where the flow's final report and GDS are run, so the
+# base stays as routed.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_SOURCE  ?= $(RESULTS)/6_final.odb
-ECO_SPEF    ?= $(RESULTS)/6_final.spef
+BASE_SPEF   ?= $(BUILD)/signoff/$(FLOW_VARIANT)
+ECO_SPEF    ?= $(BASE_SPEF)/parasitics/%s_*.spef
 ECO_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(ECO_VARIANT)
 ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) \
                SBS_NETLIST=$(NETLIST) SBS_FLOORPLAN=$(FLOORPLAN)
 
+base-parasitics: $(BASE_SPEF)/report.json
+
+$(BASE_SPEF)/report.json: $(RESULTS)/6_final.gds
+	signoff run $(ROOT)/signoff/sbs.toml --only parasitics -D variant=$(FLOW_VARIANT) -j 8 --out $(BASE_SPEF)
+
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_SOURCE) $(ECO_TCL)
+$(ECO_RESULTS)/6_final.gds: $(ECO_SOURCE) $(ECO_TCL) $(BASE_SPEF)/report.json
 	mkdir -p $(ECO_RESULTS)
-	SBS_ECO_SOURCE=$(ECO_SOURCE) SBS_ECO_SDC=$(RESULTS)/5_route.sdc SBS_ECO_SPEF=$(ECO_SPEF) \
+	SBS_ECO_SOURCE=$(ECO_SOURCE) SBS_ECO_SDC=$(RESULTS)/5_route.sdc SBS_ECO_SPEF='$(ECO_SPEF)' \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ECO) do-6_report do-gds
 
@@ -147,18 +153,59 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_SOURCE) $(ECO_TCL)
 # earlier one fails; the target fails if any did.
 SIGNOFF_OUT ?= $(BUILD)/signoff/sbs
 SPEF_LINKS   = $(BUILD)/signoff/spef
+FINAL_ODB    = $(ECO_RESULTS)/6_final.odb
 
-signoff: finish eco
+signoff: eco
 	mkdir -p $(SPEF_LINKS)
 	status=0; \
-	signoff run $(ROOT)/signoff/sbs.toml -j $(or $(SIGNOFF_CORES),8) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(ROOT)/signoff/sbs.toml -D variant=$(ECO_VARIANT) -j $(or $(SIGNOFF_CORES),8) --out $(SIGNOFF_OUT) || status=1; \
 	ln -sf $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SPEF_LINKS)/slow.spef; \
 	ln -sf $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(SPEF_LINKS)/fast.spef; \
-	$(MAKE) --no-print-directory trunk-report TRUNK_ODB=$(RESULTS)/6_final.odb TRUNK_SPEF=$(SPEF_LINKS)/%s.spef || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory gated-share GATED_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory trunk-report TRUNK_ODB=$(FINAL_ODB) TRUNK_SPEF=$(SPEF_LINKS)/%s.spef || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory gated-share GATED_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, LEF abstract, netlists, Liberty views, stand-alone SDC, SPEF and the
+# trunk report of the final database, with their checks. HANDOFF_SPEF names
+# sign-off's extraction with %s for the corner; where it is missing, the views
+# are timed on a nominal extraction of their own.
+HANDOFF_DIR  ?= $(BUILD)/handoff
+HANDOFF_ODB  ?= $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(ECO_VARIANT)/6_final.odb
+HANDOFF_GDS  ?= $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(ECO_VARIANT)/6_final.gds
+HANDOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/%s.spef
+HANDOFF_JOBS ?= 3
+
+.PHONY: handoff
+
+handoff:
+	python3 $(ROOT)/flow/handoff/handoff.py --odb $(HANDOFF_ODB) --gds $(HANDOFF_GDS) \
+	    --spef '$(HANDOFF_SPEF)' --out $(HANDOFF_DIR) --jobs $(HANDOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Negative checks
+# ----------------------------------------------------------------------------
+# Each of the project's own checks is run on a spoiled copy of a good input
+# in NEGATIVE_DIR and must fail with its own message. NEGATIVE_CASES names a
+# subset; every case runs when it is empty.
+NEGATIVE_DIR       ?= $(BUILD)/negative
+NEGATIVE_FLOORPLAN ?= $(RESULTS)/2_floorplan.odb
+NEGATIVE_PLACE     ?= $(RESULTS)/3_place.odb
+NEGATIVE_GRID      ?= $(RESULTS)/3_place.odb
+NEGATIVE_CTS       ?= $(RESULTS)/4_cts.odb
+NEGATIVE_CHAINS    ?= $(RESULTS)/scan_chains.txt
+NEGATIVE_CASES     ?=
+
+.PHONY: negative
+
+negative:
+	python3 $(ROOT)/tests/negative/negative.py --work $(NEGATIVE_DIR) \
+	    --floorplan $(NEGATIVE_FLOORPLAN) --place $(NEGATIVE_PLACE) --grid $(NEGATIVE_GRID) \
+	    --cts $(NEGATIVE_CTS) --chains $(NEGATIVE_CHAINS) $(NEGATIVE_CASES)
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(FLOW_VARIANT) $(WORK_HOME)/logs/ihp-sg13g2/sbs_top/$(FLOW_VARIANT) \

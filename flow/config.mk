@@ -83,8 +83,10 @@ export PRE_CTS_TCL            = $(SBS_FLOW)/trunk.tcl
 export POST_CTS_TCL           = $(SBS_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SBS_SDC_FILE           = $(SBS_ROOT)/constraints/flow.sdc
-export HOLD_SLACK_MARGIN      = 0.05
-export SETUP_SLACK_MARGIN     = 0.0
+export HOLD_SLACK_MARGIN      = 0.10
+export SETUP_SLACK_MARGIN     = 0.05
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 # ----------------------------------------------------------------------------
 # Routing

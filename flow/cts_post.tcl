@@ -2,6 +2,7 @@
 # cts_post.tcl  Branch balancing and timing repair after the tree
 # ============================================================================
 source [file dirname [info script]]/trunk_balance.tcl
+source [file dirname [info script]]/ring_balance.tcl
 
 # Port budgets follow the built tree, so the constraints are read again
 # before repair. The flow has dropped SDC_FILE by now.
@@ -9,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SBS_SDC_FILE)
 estimate_parasitics -placement
 
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

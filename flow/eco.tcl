@@ -47,6 +47,7 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper

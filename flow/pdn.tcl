@@ -18,8 +18,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 # Supply pins on TopMetal1; TopMetal2 is left to the chip. The rails drop
-# straight from TopMetal1: Metal5 straps across the rows blocked those stacks and
-# left rows unconnected (PDN-0179), so Metal5 is used over the memories only.
+# straight from TopMetal1.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
@@ -27,6 +26,16 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -spacing 5.0 -pitch 75.6 
     -extend_to_boundary
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 straps over the rows, each centred on a rail of its own net (rows
+# are 3.78 um), so the rail stacks beside them stay clear. In the grid above
+# they made pdngen's channel repair fail (PDN-0179), so they form a grid of
+# their own joined to TopMetal1 only.
+define_pdn_grid -name core_straps -voltage_domains CORE
+add_pdn_stripe -grid core_straps -layer Metal5 -width 1.60 -spacing 2.18 -pitch 75.6 -offset 15.12
+add_pdn_stripe -grid core_straps -layer TopMetal1 -width 2.20 -spacing 5.0 -pitch 75.6 -offset 13.6 \
+    -extend_to_boundary
+add_pdn_connect -grid core_straps -layers {Metal5 TopMetal1}
 
 # ----------------------------------------------------------------------------
 # Memories

@@ -35,6 +35,12 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$rtl_
 setattr -unset init
 hierarchy -check -top $top
 
+# Arrays become word registers before the generic script, whose memory pass
+# merges the words of a shift line into wide ports and renames their bits
+yosys proc
+opt_clean
+memory -nowiden
+
 # ----------------------------------------------------------------------------
 # Generic synthesis, hierarchy kept
 # ----------------------------------------------------------------------------

@@ -9,6 +9,10 @@ set ::trunk_step       450.0
 set ::trunk_master     sg13g2_buf_16
 set ::trunk_tap_master sg13g2_buf_8
 
+# Clock nets are routed on Metal4 and Metal5 (flow/fastroute.tcl), so the
+# tree and its balancing estimate their wires there
+set_wire_rc -clock -layers {Metal4 Metal5}
+
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
@@ -208,6 +212,22 @@ trunk_move $mux $pin_x $top_y
 lappend ::trunk_insts $mux
 
 # ----------------------------------------------------------------------------
+# clk_scan port buffer
+# ----------------------------------------------------------------------------
+# clk_scan feeds both root multiplexers through one buffer at its pin
+set scan_pin [$block findBTerm clk_scan]
+set scan_box [[lindex [$scan_pin getBPins] 0] getBBox]
+set scan_x [expr {min(max(([$scan_box xMin] + [$scan_box xMax]) / 2.0 / $dbu, [$core xMin] / double($dbu) + 8.0), [$core xMax] / double($dbu) - 8.0)}]
+set scan_y [expr {min(max(([$scan_box yMin] + [$scan_box yMax]) / 2.0 / $dbu, [$core yMin] / double($dbu) + 8.0), [$core yMax] / double($dbu) - 16.0)}]
+set scan_loads {}
+foreach term [[$scan_pin getNet] getITerms] {
+  if {[$term isInputSignal]} {
+    lappend scan_loads $term
+  }
+}
+trunk_buffer clk_scan_port $::trunk_master $scan_x $scan_y [$scan_pin getNet] $scan_loads
+
+# ----------------------------------------------------------------------------
 # Tap positions
 # ----------------------------------------------------------------------------
 # Each gate goes to the centroid of its sinks, drawn a quarter of the way
@@ -362,11 +382,12 @@ foreach term $ring_mux {
 set ::trunk_leaf_nets $leaf_nets
 
 # The SRAM clock pins are balanced as pins (-no_insertion_delay), because the
-# targets count to the pin. Buffers 250 um apart took about 0.5 ns off the
+# targets count to the pin. Leaf buffers start at sg13g2_buf_8, because
+# sg13g2_buf_4 clusters reached 197.5 ps of clock slew at typical against 150. Buffers 250 um apart took about 0.5 ns off the
 # front tree against 100 um.
 set ::env(CTS_ARGS) [list \
   -clk_nets                      $leaf_nets \
-  -buf_list                      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -buf_list                      {sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf                      sg13g2_buf_16 \
   -sink_clustering_enable \
   -sink_clustering_size          8 \

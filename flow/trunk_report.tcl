@@ -37,6 +37,8 @@ if {[info exists ::env(SBS_REPORT_CORNER)]} {
   if {[info exists ::env(SBS_REPORT_SPEF)] && $::env(SBS_REPORT_SPEF) ne ""} {
     read_spef [format $::env(SBS_REPORT_SPEF) $corner]
   } else {
+    # Clock nets are routed on Metal4 and Metal5, as flow/trunk.tcl estimates
+    set_wire_rc -clock -layers {Metal4 Metal5}
     estimate_parasitics -placement
   }
 
@@ -53,9 +55,14 @@ if {[info exists ::env(SBS_REPORT_CORNER)]} {
       if {![$term isInputSignal]} {
         continue
       }
-      incr loads
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
+
+      # Antenna diodes are neither loads nor sinks
+      if {[string match sg13g2_antenna* $master]} {
+        continue
+      }
+      incr loads
       if {[regexp {^sg13g2_(buf|inv|mux2|s?lgcp)_} $master] && [[$term getMTerm] getName] in {A A0 A1 CLK}} {
         if {[regexp {^u_cg_([a-z]+)[./]} [$inst getName] -> name] && "$name" in $regions} {
           set region $name

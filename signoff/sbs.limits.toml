@@ -65,3 +65,19 @@ min = 1.0
 [[goal]]
 figure = "bench_bins_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: 2,097.90 x 1,398.60 um, 54% at the start of placement
+[[goal]]
+figure = "die_area_um2"
+min = 2934000
+max = 2934250
+
+[[goal]]
+figure = "die_width_um"
+min = 2097.8
+max = 2098.0
+
+[[goal]]
+figure = "die_height_um"
+min = 1398.5
+max = 1398.7

@@ -3,12 +3,17 @@
 # ============================================================================
 include = "signoff/sbs.limits.toml"
 design  = "design.json"
-patience = 4
+patience = 8
+
+# The final database is the ECO stage's; make base-parasitics extracts the
+# routed base with variant = "base"
+[vars]
+variant = "base_eco"
 
 [files]
 synth = "build/synth/sbs_top.v"
-odb   = "build/flow/results/ihp-sg13g2/sbs_top/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/sbs_top/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/sbs_top/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/sbs_top/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
