@@ -35,12 +35,12 @@ The faults found in the plan are listed below.
      - A new delay reaches u_xspec about 2.2 frames after its load. With M = 2 and WAIT_FRAMES = 0 every frame of the window left the FIR before the load and is rejected, so FIT reads a stale bank and repeats the old correction.
      - serious
      - INTEGRATE starts at the first admitted frame and counts admitted frames. The dead time after a load is specified.
-     - ``loop_fast`` (M = 1 and 2 with WAIT_FRAMES = 0, converging and staying converged); ``loop_vectors`` (closed loop bit-exact against the model, whose admitted frames all carry the current epoch); the per-frame epoch assertion is in ``model/test_model.py`` only, because the bench does not look inside the design
+     - ``loop_fast`` (M = 1 and 2 with WAIT_FRAMES = 0, converging and staying converged); ``loop_vectors`` (closed loop bit-exact against the model). The testbench's model of each cross-spectrum bank counts the words written before every fit and fails the run unless they are exactly M frames of 128 words, 128 (M - 1) of them read-modify-writes. It judges 15 fits in ``loop_fast`` (M = 1, then M = 2), 7 in ``loop`` (M = 16) and 3 in ``loop_vectors`` (M = 8), and each of these runs fails if fewer fits were judged than loads applied. With the expected M raised by one, ``loop_fast`` failed at its first fit (bank 0, 128 writes against 2 frames). The per-frame epoch assertion is in ``model/test_model.py`` only.
    * - DR-3
      - Both cross-spectrum banks are clocked through u_cg_tracking, which closed three cycles after the last read-modify-write. FIT then read a macro without clock edges, got one stale word for every bin, fitted a zero slope and never corrected.
      - serious
      - The tracking region stays enabled through INTEGRATE and FIT.
-     - ``loop`` and ``loop_fast`` by convergence only: a fit on an unclocked bank gives a zero slope and no correction. No run asserts directly that no bank is read while u_cg_tracking is closed
+     - ``loop`` and ``loop_fast`` by convergence. In every run the testbench's model of each cross-spectrum bank fails the run when the bank is enabled half a clk_smp cycle before a root clock edge at which its own clock does not rise, so no bank can be read while u_cg_tracking is closed. With en_tracking_q forced low while the estimator ran, ``loop_fast`` failed at the first estimator read (bank 0, address 1).
    * - DR-4
      - One bit of growth per stage over eight stages turns 10-bit inputs into 18-bit parts, which do not fit the 32-bit reorder word.
      - minor
@@ -146,8 +146,8 @@ listed below.
    * - DR-21
      - Asserting rst_smp_n during traffic can corrupt the coefficient and gain tables, because the asynchronous assertion can fall inside the hold window of a write in the macros.
      - serious
-     - None in hardware. The tables are undefined after any clk_smp reset and must be rewritten before RUN (marseille-sbs Block Specification, section 3), and the testbench rewrites them. The SRAM simulation model keeps its contents through a reset, so a missing rewrite goes unseen in simulation. This stays open.
-     - ``resets`` (tables rewritten after each reset and the workload replayed bit-exact); open in simulation
+     - None in hardware. The tables are undefined after any clk_smp reset and must be rewritten before RUN (marseille-sbs Block Specification, section 3), and the testbench rewrites them.
+     - The testbench's SRAM model (``tb/sbs_sram_models.sv``), which stands for the kit's model of every macro in simulation, overwrites both tables with new words at each assertion of rst_smp_n. ``resets`` reads a gain and a coefficient word back after its reset and fails if either survived, then rewrites the tables and replays the workload bit-exact. With that rewrite left out, ``resets`` failed at the first compared bin (re -377 and im -26 against -332 and -40).
 
 ==========================
 3. Faults Found in Testing
@@ -182,15 +182,67 @@ Both were fixed in the RTL, and the specification states the corrected rule.
 
 The following weaknesses are known and stay open.
 
-* Four mutants of the drawn 30 survive the testbench: the SCE pin of
-  u_cg_spectral following an inverted scan_en (only keeps a clock running),
-  the u_xspec saturation condition stuck at 0 (the clamp cannot be reached,
-  since 1,024 frames of the largest products stay below 2^30), a missing
-  reset on an FFT frame mark (its stale value leaves the FFT within the first
-  frame after RUN, which is always bad) and a read counter condition in
-  u_reorder (it matters only when no frame start comes for 256 cycles).
+* Three mutants of the drawn 30 survive the testbench, which catches 27 of 30
+  and 16 of 20 in control logic (run folder ``build/h_bench/mut``). The SCE
+  mutant of u_cg_spectral is caught by ``test_clocking``. None of the three
+  survivors changes an output, so no test can catch them.
+
+  - The u_xspec saturation condition stuck at 0. The clamp cannot be reached
+    (marseille-sbs Block Specification, section 2.10).
+  - The missing reset of u_fft.twiddle3_mark_q. A stale mark is left only by
+    a reset in the one cycle of a frame in which the register is set, and it
+    enters stage 7 at the first edges of the front clock. After every clk_smp
+    reset the FFT starts a frame at the first edge, and the mark of that
+    frame sets the output index at edge 271, two edges before the output goes
+    live at edge 273. The stale mark moves the index only at edges 2 to 4. With
+    the stale mark forced at every reset of all twelve runs, no output
+    changed.
+  - The u_reorder read counter condition stuck at 0. period_q and
+    read_count_q are both set to 1 at each swap and count together, and a
+    swap comes at the latest when period_q reaches 256. Bit 8 of the read
+    index is therefore set only from reset to the first swap, while read_ok
+    is 0 in both forms, and every output of the read side is qualified by it.
+
 * The saturation flag of u_xspec (STATUS bit 3) can never be set, so its
-  write-one-to-clear is not tested.
-* The SRAM simulation model keeps its contents through a clk_smp reset
-  (DR-21).
-* The testbench checks DR-2 and DR-3 by loop behaviour only.
+  write-one-to-clear is not tested. The clamp, the flag and the 33rd bit of
+  each sum cost 137 cells (about 1,150 um2) in a stand-alone synthesis of
+  u_xspec with the typical library, against 4,966 cells without them.
+* The estimator region has no macro, so its clock gate is checked by the loop
+  runs only. ``test_clocking`` checks the front, spectral and tracking gates at
+  the clock pins of their macros.
+* The testbench's SRAM model is the project's own, not the kit's. It follows
+  the kit's behavioural model (one-cycle read, masked write, read through a
+  write), and the twelve runs passed with either model.
+
+===================
+5. Testbench Checks
+===================
+
+The checks below were added for the cases above. Each was seen to fail once
+on the bad input listed, in a build of the testbench kept apart from the
+project. The figures are from the sign-off runs in ``build/h_bench/bench``
+(12 of 12 runs pass), ``build/h_bench/mut`` and ``build/h_bench/cov`` (98.8%
+of lines and 98.4% of branches).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Check
+     - Runs
+     - Seen to fail
+   * - Region clocks at the macros: none in STANDBY with scan_en low, every cycle with scan_en high (both resets held)
+     - ``test_clocking``
+     - mutant 6 (SCE of u_cg_spectral from an inverted scan_en): 599 edges at reorder bank 0 in 600 cycles of STANDBY
+   * - Cross-spectrum bank enabled without a clock edge (DR-3)
+     - all
+     - en_tracking_q forced low while the estimator runs
+   * - M frames of 128 words before each fit, and as many judged fits as loads (DR-2)
+     - ``loop``, ``loop_fast``, ``loop_vectors``
+     - expected M raised by one, and fits left uncounted (``loop_fast``: 0 fits judged for 6 loads)
+   * - Tables lost at each clk_smp reset (DR-21)
+     - ``resets``
+     - rewrite after the reset left out, and loss switched off in the model (gain word 7 survived the reset)
+   * - Every macro simulated by the testbench's SRAM model
+     - all
+     - the kit's model compiled ahead of it (no bench SRAM model stands for the coefficient table)

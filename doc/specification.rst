@@ -295,6 +295,19 @@ the largest integration (M = 1,024) inside 32 bits, and with it the clamp
 cannot act at any M. It is kept as a guard, and a clamp sets the sticky
 saturation flag (STATUS bit 3).
 
+The bound follows from the widths alone and holds for any input. Each I and Q
+part is a 16-bit value, so a product of two parts is at most 32,768^2 = 2^30 in
+size, including the case of two parts of -32,768. s is bits 32 to 11 of the
+33-bit sum p and is therefore at most 2^31 / 2^11 = 1,048,576 in size. An
+integration admits at most M frames, and M is at most 1,024. Its first frame
+writes s without reading the bank, so each later frame adds to a word that the
+same integration wrote for the same bin. Words left by an integration that was
+dropped, or by any earlier one, are overwritten before they are read. Every
+33-bit sum before the clamp, and every stored C[k], thus lies within
+1,024 x 1,048,576 = 1,073,741,824. The clamp acts only on a sum below
+-2,147,483,648 or above 2,147,483,647, where bits 32 and 31 differ, which is
+twice the largest sum. The saturation flag can therefore never be set.
+
 The two 1P 256x64 banks alternate per integration, bank 0 first after reset.
 Words 0 to 127 are used, with C.re in bits 63:32 and C.im in bits 31:0. The
 single port reads on even cycles and writes back on odd cycles, three cycles

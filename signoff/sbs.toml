@@ -31,15 +31,19 @@ sdc  = ["constraints/shift.sdc"]
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sbs_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sbs_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sbs_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sbs_sram_models.sv"]
 
 # ----------------------------------------------------------------------------
 # Scan ports

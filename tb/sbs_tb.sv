@@ -189,6 +189,49 @@ module sbs_tb;
   endtask
 
   // ==========================================================================
+  // SRAM models
+  // ==========================================================================
+  // The root multiplexer is modelled procedurally, because Verilator wakes
+  // no process on a package variable that a continuous assignment drives
+  always @(clk_smp or clk_scan or test_mode) sbs_sram_pkg::root_clock = test_mode ? clk_scan : clk_smp;
+
+  always @(negedge rst_smp_n) sbs_sram_pkg::smp_resets++;
+
+  initial begin
+    wait (sbs_sram_pkg::faults != 0);
+    fail(sbs_sram_pkg::fault);
+  end
+
+  // Every macro must be simulated by the bench's SRAM model
+  initial begin
+    wait (configured);
+    #1;
+    for (int m = 0; m < sbs_sram_pkg::MACRO_COUNT; m++)
+      if (!sbs_sram_pkg::macro_present[m]) fail({"no bench SRAM model stands for the ", sbs_sram_pkg::macro_name(m)});
+  end
+
+  // A running region clocks its macros in every cycle of the window, and a
+  // stopped one not once
+  task automatic region_clocks(input bit running, input int cycles, input string what);
+    longint start [sbs_sram_pkg::MACRO_COUNT];
+    longint edges;
+    for (int m = 0; m < sbs_sram_pkg::MACRO_COUNT; m++) start[m] = sbs_sram_pkg::clock_edges[m];
+    wait_smp(cycles);
+    for (int m = 0; m < sbs_sram_pkg::MACRO_COUNT; m++) begin
+      edges = sbs_sram_pkg::clock_edges[m] - start[m];
+      if (running ? edges < longint'(cycles - 1) : edges != 0)
+        fail($sformatf("%s: %0d clock edges at the %s in %0d cycles", what, edges, sbs_sram_pkg::macro_name(m), cycles));
+    end
+  endtask
+
+  // Every fit from now on must find `frames` whole frames in its bank
+  task automatic judge_fits(input int frames);
+    sbs_sram_pkg::bank_frames = frames;
+    sbs_sram_pkg::bank_arm++;
+    sbs_sram_pkg::bank_check = 1;
+  endtask
+
+  // ==========================================================================
   // Sample source
   // ==========================================================================
   typedef enum int {SOURCE_IDLE, SOURCE_FILE, SOURCE_COMB} source_t;
@@ -744,6 +787,7 @@ module sbs_tb;
     tables_valid = 0;
     #(smp_period * 3.0);
     smp_reset_settled = 1;
+    sbs_sram_pkg::judging = 1;
     wait_ring(3);
     #(smp_period * real'(random_range(0, 20)) / 3.0);
     rst_smp_n = 1'b1;
@@ -893,6 +937,7 @@ module sbs_tb;
     reg_write(ADDR_INT_FRAMES, scenario_frames);
     reg_write(ADDR_WAIT_FRAMES, 32'h0);
     reg_write(ADDR_THRESHOLD, scenario_threshold);
+    if (scenario_closed) judge_fits(scenario_frames);
     reg_write(ADDR_LOOP_CTRL, {31'b0, scenario_closed});
   endtask
 
@@ -916,6 +961,8 @@ module sbs_tb;
     logic [31:0] loads_before;
     logic [31:0] data;
     longint      cycle_before;
+    int          fits_before;
+    fits_before = sbs_sram_pkg::fits_checked;
     reg_read(ADDR_LOAD_COUNT, loads_before);
     enter_run();
     reg_read(ADDR_BAD_FRAMES, bad_before);
@@ -942,6 +989,8 @@ module sbs_tb;
     if (data[2] != scenario_low_weight)
       fail($sformatf("%s: low weight flag %0b, expected %0b", name, data[2], scenario_low_weight));
     if (data[3]) fail($sformatf("%s: cross-spectrum saturation flagged", name));
+    if (scenario_closed && sbs_sram_pkg::fits_checked - fits_before < (scenario_loads > 0 ? scenario_loads : 1))
+      fail($sformatf("%s: %0d fits judged at the cross-spectrum banks", name, sbs_sram_pkg::fits_checked - fits_before));
 
     // clear on write
     reg_write(ADDR_BAD_FRAMES, 32'h0);
@@ -949,6 +998,7 @@ module sbs_tb;
     if (bad_after[15:0] > 16'd1)
       fail($sformatf("BAD_FRAMES reads %0d right after a clearing write", bad_after[15:0]));
 
+    sbs_sram_pkg::bank_check = 0;
     reg_write(ADDR_LOOP_CTRL, 32'h0);
     reg_write(ADDR_MODE, MODE_HOLD);
     wait_power_state(PS_HOLD, 16);
@@ -1055,6 +1105,8 @@ module sbs_tb;
     int          seen;
     int          first_delay;
     bit          integrate_seen;
+    int          fits_start;
+    fits_start = sbs_sram_pkg::fits_checked;
     reg_read(ADDR_LOAD_COUNT, count_start);
     limit = smp_cycles + cycle_limit;
     first_load_cycle = -1;
@@ -1082,6 +1134,8 @@ module sbs_tb;
         fail($sformatf("delay %0d after %0d loads, true value %0.1f +/- %0d", delay[9:0], seen, target, DELAY_TOLERANCE));
     end
     if (!integrate_seen) fail("loop phase INTEGRATE never seen in STATUS");
+    if (sbs_sram_pkg::bank_check && sbs_sram_pkg::fits_checked - fits_start < seen)
+      fail($sformatf("%0d fits judged at the cross-spectrum banks for %0d loads", sbs_sram_pkg::fits_checked - fits_start, seen));
     cycles_per_load = (smp_cycles - first_load_cycle) / (seen > 1 ? seen - 1 : 1);
     $display("loop: %0d loads, delay %0d, true value %0.1f, %0d cycles a load", seen, delay[9:0], target, cycles_per_load);
   endtask
@@ -1103,6 +1157,7 @@ module sbs_tb;
     comb_setup(16, comb_one_sided, 1.3, 0);
     target = 512.0 - 64.0 * 1.3;
     wait_smp(512);
+    judge_fits(16);
     reg_write(ADDR_LOOP_CTRL, 32'h1);
     follow_loop(3, 1, 512, target, 40000, period);
 
@@ -1146,10 +1201,13 @@ module sbs_tb;
     comb_setup(16, comb_one_sided, -0.8, 0);
     target = 512.0 + 64.0 * 0.8;
     wait_smp(512);
+    judge_fits(1);
     reg_write(ADDR_LOOP_CTRL, 32'h1);
     follow_loop(6, 2, 512, target, 40000, period);
 
-    // open the loop, move away and close again at M = 2
+    // open the loop, move away and close again at M = 2. The integration
+    // cut by the opening is not judged.
+    sbs_sram_pkg::bank_check = 0;
     reg_write(ADDR_LOOP_CTRL, 32'h0);
     reads = 0;
     do begin
@@ -1160,6 +1218,7 @@ module sbs_tb;
     set_delay(10'd672);
     reg_write(ADDR_INT_FRAMES, 2);
     reg_expect(ADDR_INT_FRAMES, 32'h3FF, 32'd2);
+    judge_fits(2);
     reg_write(ADDR_LOOP_CTRL, 32'h1);
     follow_loop(5, 2, 672, target, 50000, period);
     reg_read(ADDR_DELAY, data);
@@ -1389,6 +1448,10 @@ module sbs_tb;
     // tables are undefined after the reset: rewrite them and replay
     reg_write(ADDR_MODE, MODE_HOLD);
     wait_power_state(PS_HOLD, 4);
+    reg_read(ADDR_GAIN + 16'd7, data);
+    if (data == gain_table[7]) fail("gain word 7 survived the clk_smp reset");
+    reg_read(ADDR_COEF + 16'd9, data);
+    if (data == coef_table[4][63:32]) fail("coefficient word 4 survived the clk_smp reset");
     load_tables();
     if (delay != RESET_DELAY) set_delay(10'(delay));
     enter_run();
@@ -1554,6 +1617,29 @@ module sbs_tb;
     wait_ring(8);
     reg_expect(ADDR_THRESHOLD, 32'hFFFF_FFFF, 32'h0BAD_CAFE);
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+
+    // Region clocks at the macros: all stopped in STANDBY with scan_en
+    // low, all running through SCE with scan_en high. Both resets are held
+    // around scan_en, which shifts the chains of the stitched netlist.
+    region_clocks(0, 600, "STANDBY, scan_en low");
+    rst_smp_n = 1'b0;
+    rst_ring_n = 1'b0;
+    tables_valid = 0;
+    ring_reset_count = ring_reset_count + 1;
+    ring_ready_tick = 64'h7FFF_FFFF_FFFF_FFFF;
+    wait_smp(4);
+    scan_en = 1'b1;
+    wait_smp(2);
+    region_clocks(1, 64, "reset, scan_en high");
+    scan_en = 1'b0;
+    wait_smp(2);
+    region_clocks(0, 64, "reset, scan_en low");
+    rst_smp_n = 1'b1;
+    release_ring_reset();
+    wait (ring_ticks >= ring_ready_tick);
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+    reg_expect(ADDR_MODE, 32'h3, MODE_STANDBY);
+    region_clocks(0, 300, "STANDBY after reset");
   endtask
 
   task automatic run_ring();
