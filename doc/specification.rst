@@ -824,7 +824,13 @@ beside its gate.
 
 The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
 straps, with Metal5 straps across the Metal4 supply pins (VDD!, VDDARRAY! and
-VSS!) of each SRAM. Signals use Metal1 to Metal5. The supply pins of the block
+VSS!) of each SRAM. The Metal5 straps over the rows are 1.6 um wide at a
+75.6 um pitch, each centred on a rail of its own net, and join TopMetal1 only;
+the rails are fed by their own stacks to TopMetal1. Signals use Metal1 to
+Metal5, and TopMetal1 between the supply straps. TopMetal1 is needed because
+no other layer crosses an SRAM upright: without it, nets between the logic on
+both sides of the coefficient table detoured up to 900 um round its end and
+missed setup by 5.75 ns (run route-2). Clock nets use Metal4 and Metal5 only. The supply pins of the block
 are on TopMetal1, and TopMetal2 is left to the chip. Static IR drop is at most
 3% per rail, computed with feed points only where the chip's TopMetal2 straps
 cross the block's TopMetal1 straps, at the pitch stated in marseille-sbs

@@ -58,7 +58,7 @@ set free 0
 set cache [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![regexp {^sg13g2_(s?df|dl)} [$master getName]]} {
+  if {![regexp {^sg13g2_(s?df|dll)} [$master getName]]} {
     continue
   }
   set clock [$inst findITerm CLK]

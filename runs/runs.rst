@@ -21,9 +21,20 @@ bench-1..6  7cc21b9       RTL simulation      \-      \-      \-      \-        
 route-1     35ccaf4       GDS                 -0.063  -0.180  -0.120  0         0    1,674,672   route_first_pass.rst
 eco-2       35ccaf4       ECO, GDS            +0.053  0       +0.046  \-        0    \-          route_first_pass.rst
 eco-3       35ccaf4       ECO, GDS            +0.080  0       +0.046  \-        0    \-          route_first_pass.rst
+cts-2       f33c057       clock tree          +0.053  0       +0.100  \-        \-   \-          closure.rst
+route-2     f33c057       GDS                 -5.754  -66.41  -0.025  0         0    \-          closure.rst
+route-3     f33c057       GDS                 +0.10   \-      -0.09   0         0    \-          closure.rst
+final-1     c6fdd61       ECO, whole run      +0.117  0       +0.080  \-        1    1,196,341   closure.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
 tree and placement-estimated parasitics. place-1 failed its utilisation check
 and place-2 ran before scan stitching. From route-1 on, slack is sign-off's
 on extracted parasitics in the func mode.
+
+cts-2 slack is the flow's after repair with placement-estimated parasitics.
+route-2 ran with signals limited to Metal5 (the committed flow of f33c057
+before its TopMetal1 line); its figures are from the project's timing script
+on sign-off's extracted parasitics, before an ECO that was stopped at
+-3.156 ns. final-1's area is the sign-off cell area and its DRC figure the
+router check's open net.

@@ -104,6 +104,6 @@ reason = "each reset pin reaches only its two-flop reset synchroniser"
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
-from   = ["u_ring.rdata_q[29]"]
+from   = ["u_ring.rdata_q[30]"]
 to     = ["scan_out"]
 reason = "scan_out[7] carries the last flop of chain 7, which only the tester samples, and only in shift"

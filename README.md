@@ -10,94 +10,88 @@ phase slope and corrects the Q delay. The block is flat (top module `sbs_top`),
 with seven SRAM macros, three clocks (clk_smp, clk_ring, clk_scan), two sign-off
 modes (func, shift) and four regional clock gates on a planned trunk.
 
-![Placement of sbs_top](doc/images/placement.png)
+![Routed sbs_top](doc/images/routed.png)
 
-The picture shows the trial placement (run place-3, commit 5e397e1): SRAMs in
-dark grey, FFT blue, FIR and ingress light blue, reorder and pair light green,
-combiner dark green, cross-spectrum orange, estimator red, control grey.
+The picture shows the routed database of run route-3 (commit f33c057) by
+unit: SRAMs in dark grey, FFT blue, FIR and ingress light blue, reorder and
+pair light green, combiner dark green, cross-spectrum orange, estimator red,
+control grey.
 
-**The design is not signed off.** The first full pass is routed and streamed
-to GDS (run route-1, runs/route_first_pass.rst). `signoff run` was run whole
-on it; its extra-rule DRC decks did not finish within the session, so it gave
-no verdict, and every check that failed stands in signoff/pending.
+**The design is not signed off.** The whole run final-1 (`make signoff` on
+commit c6fdd61, flow of f33c057) ended in SIGNOFF FAIL: setup, hold, clocks,
+rtl, LVS apart from one net, IR, power and gate-level simulation pass; one
+clock net left open by the ECO's reroute, 134 nets on TopMetal1, slew at the
+coefficient table's data pins, one crossing entry naming the old chain end,
+and the missing runs/signoff.csv failed. Every miss stands in
+signoff/pending; the crossing entry was corrected after the run and has not
+been run again. Release 1.0 has not been made.
 
 ## Targets and results
 
-Each figure names the run that made it; runs/ holds the records.
+Each figure names the run that made it; runs/ holds the records. final-1 is
+the whole sign-off run on the ECO database of route-3.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Samples per cycle (sustained workload) | 1.0 | 1.0 | signoff bench, run `workload` | 945326f |
-| Bins per cycle (sustained workload) | 1.0 | 1.0 | signoff bench, run `workload` | 945326f |
-| Testbench runs passing | 12 of 12 | 12 of 12 | signoff bench | 945326f |
-| Mutants caught, all modules | 85% of 30 | 26 of 30 (86.7%) | signoff mutants | 945326f |
-| Mutants caught, control | 70% of 20 | passed | signoff mutants | 945326f |
-| Line and branch coverage | 90% | 98.8% of lines, 98.4% of branches | signoff coverage | aebb98f |
-| Placed instances | about 33,000 | 68,781 in global placement | place-3 (runs/trial_placement.rst) | 5e397e1 |
-| Utilisation at the start of placement | 54% | 53.99% | place-3, floorplan check | 5e397e1 |
-| Outline | 1.5:1, long side north | 2,097.90 x 1,398.60 um | place-3 | 5e397e1 |
-| Placed setup WNS, slow corner, ideal clocks | no worse than -0.36 ns | +0.03 ns | place-3 | 5e397e1 |
-| clk_smp insertion, slow corner | 2.7 ns | 2.551 ns (estimated parasitics) | trunk2 (runs/trunk_trial.rst) | 5e397e1 |
-| clk_smp skew over all regions, slow corner | 0.5 ns | 0.369 ns (estimated parasitics) | trunk2 | 5e397e1 |
-| Regional enable slack, slow and fast | positive | 3.606 ns setup, 0.666 ns hold at least | trunk2 | 5e397e1 |
-| Registers behind clock gates | 85% | 94.6% (7,825 of 8,276) | place-3, flow/gated_share.tcl | 5e397e1 |
-| Setup WNS, func, slow, routed | 0 | -0.063 ns (route-1); +0.080 ns after the ECO (eco-3) | signoff slack | 35ccaf4 |
-| Hold WNS, func, fast, routed | 0 | -0.120 ns (route-1); +0.046 ns after the ECO (eco-3) | signoff slack | 35ccaf4 |
-| Output hold, shift | 0 | -0.166 ns (route-1), -0.165 ns (eco-3) | signoff slack | 35ccaf4 |
-| clk_smp insertion and skew, routed, slow | 2.7 / 0.5 ns | 2.480 / 0.556 ns | trunk report on route-1 | 35ccaf4 |
-| Routing: overflow, router violations, antennas | 0 | 0, 0, 0 | route-1 | 35ccaf4 |
-| Static IR drop per rail | 3% | passed (signoff ir, 2 of 2) | signoff ir on route-1 | 35ccaf4 |
-| LVS | clean | passed (13 of 13) | signoff lvs on route-1 | 35ccaf4 |
-| DRC | clean | 0 markers in the main, back-end and well decks and four of six extra-rule parts; two parts unfinished | signoff drc on route-1 | 35ccaf4 |
-| Gate-level simulation, synthesised and final netlists | pass | 24 of 24 runs | signoff gatesim | 2ac5381 |
-| Scan shift through all 8 chains, routed netlist | pass | pass, 0 errors | make scan-sim on route-1 | 35ccaf4 |
+| Samples and bins per cycle (sustained workload) | 1.0 | 1.0 and 1.0 | final-1, bench | c6fdd61 |
+| Testbench runs passing | 12 of 12 | 12 of 12 | final-1, bench | c6fdd61 |
+| Mutants caught, all modules and control | 85% and 70% | 90.0% and 80.0% | final-1, mutants | c6fdd61 |
+| Line and branch coverage | 90% | 98.8% and 98.4% | final-1, coverage | c6fdd61 |
+| Synthesised cells (logic, without ABC buffers) | 1.5 x plan | 59,892 logic, 67,854 synthesised; size passes | final-1, size | c6fdd61 |
+| Outline | 2,097.90 x 1,398.60 um | 2,097.90 x 1,398.60 um (goals pass) | final-1, goals | c6fdd61 |
+| Setup WNS, slow, func | 0 | +0.117 ns | final-1, slack | c6fdd61 |
+| Hold WNS, fast, func and shift | 0 | +0.080 ns | final-1, slack | c6fdd61 |
+| Clock slew, port skew, insertion | 150 ps, 1.2 ns | 117.4 ps, 0.092 ns, 2.403 ns (clk_ring, slow); clocks passes | final-1, clocks | c6fdd61 |
+| clk_smp insertion and skew, slow | 2.7 / 0.5 ns | 2.246 / 0.385 ns | final-1, trunk report | c6fdd61 |
+| clk_smp insertion and skew, fast | 2.7 / 0.5 ns | 1.021 / 0.200 ns | final-1, trunk report | c6fdd61 |
+| Regional enable slack, slow and fast | positive | 4.504 ns setup, 0.629 ns hold at least | final-1, trunk report | c6fdd61 |
+| Static IR drop | 3% | 0.13% (1.58 mV) | final-1, ir | c6fdd61 |
+| Power on the workload | report | 93.6 mW | final-1, power | c6fdd61 |
+| RTL match of the final netlist | pass | 7 of 7 | final-1, rtl | c6fdd61 |
+| Equivalence, structure, gate-level simulation | pass | pass, pass, 24 of 24 | final-1 | c6fdd61 |
+| Routing | no open, Metal5 at most | 1 open net, 1 Metal5 min-area shape, 134 nets on TopMetal1 | final-1, routing | c6fdd61 |
+| DRC | 0 markers | 1 (M5.d, the same shape); all other rules 0 | final-1, drc (4,414 s) | c6fdd61 |
+| LVS | clean | 12 of 13, the open net | final-1, lvs | c6fdd61 |
+| Slew and capacitance | Liberty limits | 11 pins over at slow (coefficient table A_DIN, 1.335 ns against 0.595) | final-1, electrical | c6fdd61 |
+| Registers behind clock gates | 85% | 94.6% (7,825 of 8,276) | final-1 database, make gated-share | c6fdd61 |
+| Scan shift through all 8 chains | pass | pass, 0 errors | final-1 database, make scan-sim | c6fdd61 |
+| Four-state reset simulation | pass | pass | make xcheck | c6fdd61 |
+| Utilisation at the start of placement | 54% | 54% (floorplan check) | route-3 placement | f33c057 |
+
+Worst paths of final-1: setup, func, slow, +0.117 ns; hold, shift, fast,
++0.080 ns (the slack check's reports in build/signoff/sbs/timing).
 
 ## Status
 
 Closed:
 
-* Specification, interface and design review (doc/).
+* Specification, interface, integration notes and design review (doc/).
 * Bit-exact Python model of the data path and loop, with its tests (model/).
 * Full-size RTL of every unit and all seven macros behind wrappers (rtl/).
-* Self-checking testbench of 12 runs (tb/), which passes on the RTL, with
-  mutants above both bars.
-* Constraints for func and shift (constraints/); `signoff run --early` passes
-  lock, sdc, constrained and exceptions on the placed database.
-* Floorplan, grid, scan replacement and stitching, and placement at 7.142 ns
-  with the floorplan and grid checks passing.
-* The planned trunk measured on the placed database within its budget.
-* Routing, antenna repair, fill and GDS with no router or antenna violation;
-  LVS, IR drop, grid, equivalence, structure, crossings, gate-level
-  simulation and the scan shift simulation pass on the routed block.
+* Self-checking testbench of 12 runs with the project's own SRAM models,
+  which lose the tables on every clk_smp reset (DR-21); survivors 6 killed,
+  20, 21 and 26 shown to change no output (design review, section 4).
+* Timing in both modes at every corner, clock structure, port skew, trunk
+  skew and insertion, IR drop, RTL matching and equivalence on final-1.
+* Own checks, each seen to fail on a bad input (`make negative`,
+  runs/negative_checks.rst).
+* Hand-off views (`make handoff`): GDS, LEF abstract, Liberty per corner,
+  netlists, SPEF, stand-alone SDC and the trunk report.
 
 Open (each with its figure in signoff/pending):
 
-* Routed timing: four setup endpoints at -0.063 ns and hold at SRAM data
-  pins down to -0.120 ns on route-1. The scripted ECO stage (`make eco`)
-  clears both in func (eco-3), but the ECO database has not had its own
-  whole sign-off run, so [files] still names route-1.
-* Output hold in shift on ring_out_data and scan_out (-0.17 ns), and the
-  clk_scan port-register spread in shift (1.418 ns against 1.2 ns): the
-  clk_ring tree is 1.4 ns shorter than the clk_smp tree.
-* The clk_ring tree's first buffer drives 32 loads against the kit's 8, and
-  clk_scan has no port buffer.
-* 32 slew misses at the slow corner, mostly long single-load nets from the
-  smallest cells (22 after eco-3), and two clock pins at 197.5 ps at typical.
-* The routed trunk skew is 0.556 ns against 0.5 ns (insertion 2.480 ns).
-* The rtl check finds 92 registers whose next state it cannot match, all
-  behind u_ingress.i_line, whose bits synthesis renamed.
-* Two extra-rule DRC parts did not finish.
-* The size is about twice the planned 33,000 instances at TAPS = 6, the
-  setting nearest to it (runs/synth_taps.rst). The FFT alone is more than
-  twice its estimate.
-* Horizontal Metal5 straps over the standard-cell rows were left out of the
-  grid: pdngen stopped with PDN-0179 when they were added. Metal5 straps cross
-  every SRAM's supply pins, and the rows are fed by Metal1 rails under
-  vertical TopMetal1 straps.
-* The trunk's non-default rule sets double width and spacing but does not
-  confine the trunk to Metal4 and Metal5.
-* Four surviving mutants and the other weaknesses listed in the design review
-  (doc/design_review.rst, section 4).
+* One clock net (clk_trunk_tracking_0) open after the ECO's reroute, which
+  also fails LVS, parasitics and one DRC marker on the same shape.
+* 134 nets on TopMetal1. Route-3 allowed it so that nets cross the
+  coefficient table; the locked limit keeps signals to Metal5, so the cells on
+  both sides of that SRAM must be placed apart instead.
+* Slew and capacitance at the coefficient table's pins, driven from across
+  the table.
+* runs/signoff.csv has not been written (`signoff run --record`).
+* The floorplan check does not compare macro positions with the plan.
+* Control survivors 92, 93, 94 and 100 of the mutant run.
+* The size is about twice the first estimate of 33,000 cells: about 67,000
+  synthesised cells at TAPS = 6 (runs/synth_taps.rst gives the units).
 
 ## RTL freeze
 
@@ -141,7 +135,9 @@ Other targets:
 | `make place` | floorplan, grid, scan replacement and stitching, placement, checks |
 | `make cts` | the planned trunk, leaf trees, balancing and repair |
 | `make route`, `make finish` | global and detailed routing with antenna repair, fill, final report, GDS |
-| `make eco` | scripted timing ECO on the routed database, written as its own variant |
+| `make eco` | sign-off's extraction of the routed database, then the timing ECO on it, written as its own variant |
+| `make handoff` | hand-off views of the final database into build/handoff |
+| `make negative` | each own check run on a bad input, which it must fail |
 | `make signoff` | every stage that changed, then `signoff run` and the project's own scripts |
 | `make trunk-report` | insertion, skew and enable slack per region at both corners |
 | `make scan-sim` | shift through every scan chain of the stitched netlist |
