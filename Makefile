@@ -60,9 +60,11 @@ GATED_ODB ?= $(RESULTS)/3_place.odb
 gated-share:
 	SBS_ODB=$(GATED_ODB) openroad -exit -no_splash $(ROOT)/flow/gated_share.tcl
 
+MACRO_PLAN ?= $(FLOORPLAN)/macros.tcl
+
 check-floorplan:
 	openroad -python -exit -no_splash $(ROOT)/flow/check_floorplan.py \
-	    $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb $(ROOT)/flow/config.mk
+	    $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb $(ROOT)/flow/config.mk $(MACRO_PLAN)
 
 # ----------------------------------------------------------------------------
 # Scan shift and unknown-value checks
@@ -149,8 +151,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_SOURCE) $(ECO_TCL) $(BASE_SPEF)/report.json
 # Sign-off
 # ----------------------------------------------------------------------------
 # Rebuilds every stage that changed, runs the sign-off command, then the
-# project's own scripts on the routed database. Each script runs even when an
-# earlier one fails; the target fails if any did.
+# project's own scripts on the routed database and the hand-off views. Each
+# runs even when an earlier one fails; the target fails if any did.
 SIGNOFF_OUT ?= $(BUILD)/signoff/sbs
 SPEF_LINKS   = $(BUILD)/signoff/spef
 FINAL_ODB    = $(ECO_RESULTS)/6_final.odb
@@ -165,6 +167,7 @@ signoff: eco
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory gated-share GATED_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -198,6 +201,7 @@ NEGATIVE_PLACE     ?= $(RESULTS)/3_place.odb
 NEGATIVE_GRID      ?= $(RESULTS)/3_place.odb
 NEGATIVE_CTS       ?= $(RESULTS)/4_cts.odb
 NEGATIVE_CHAINS    ?= $(RESULTS)/scan_chains.txt
+NEGATIVE_PLAN      ?= $(FLOORPLAN)/macros.tcl
 NEGATIVE_CASES     ?=
 
 .PHONY: negative
@@ -205,7 +209,7 @@ NEGATIVE_CASES     ?=
 negative:
 	python3 $(ROOT)/tests/negative/negative.py --work $(NEGATIVE_DIR) \
 	    --floorplan $(NEGATIVE_FLOORPLAN) --place $(NEGATIVE_PLACE) --grid $(NEGATIVE_GRID) \
-	    --cts $(NEGATIVE_CTS) --chains $(NEGATIVE_CHAINS) $(NEGATIVE_CASES)
+	    --cts $(NEGATIVE_CTS) --chains $(NEGATIVE_CHAINS) --plan $(NEGATIVE_PLAN) $(NEGATIVE_CASES)
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(FLOW_VARIANT) $(WORK_HOME)/logs/ihp-sg13g2/sbs_top/$(FLOW_VARIANT) \

@@ -780,11 +780,11 @@ and back up the east. Coordinates are approximate, in core um.
 ============================================  ==========================================================================================================================================
 Area                                          Contents
 ============================================  ==========================================================================================================================================
-north-west tower, x 0 to 784, y 880 to 1,170  stage-1 delay (R0, flush north) facing the coefficient table (MX), FFT stage 1 and the coefficient loader in the channel, open to the east
+north-west corner, x 0 to 784, y 1,045 to 1,376coefficient table (R0, flush north) with u_fir and the coefficient loader below it; stage-1 delay (R0, flush west) 130 um lower, FFT stage 1 below its pins
 north, west of the middle                     sample_* pins and port registers, u_ingress and u_fir below
 north, middle (x about 880)                   clk_smp, clk_scan and rst_smp_n pins, trunk root, u_regs, u_power
 north, east of the middle                     spec_* pins and port registers
-west half, below the tower                    FFT stages 2 to 8 flowing south (front)
+west half, below the stage-1 delay            FFT stages 2 to 8 flowing south (front)
 south centre, x 370 to 1,154, y 0 to 340      cross-spectrum banks as a facing pair, accumulator in the channel, open to the east
 south-east, x 1,273 to 1,690, y 0 to 340      reorder banks as a facing pair, reorder logic and u_pair in the channel, open to the west
 between the south towers, x 1,154 to 1,273    gap joining both channels and the core above, spectral gate
@@ -794,8 +794,14 @@ west edge, y 500 to 800                       ring input, reset and scan input p
 east edge, y 600 to 800                       ring output and scan output pins, clear of all macros
 ============================================  ==========================================================================================================================================
 
-The channels follow from the macro heights. The north-west tower is 290 um high
-and its macros take 136.97 + 64.36 um, which leaves a channel of 89 um. Each
+The north-west corner was first a facing pair, the stage-1 delay flush north
+over the coefficient table, with FFT stage 1 and the coefficient loader in the
+channel. Since a macro blocks every vertical signal layer, the FFT's nets
+between that channel and stages 2 to 8 below had to pass round the table's east
+end (up to 900 um), and setup missed by 5.754 ns (run route-2). The table now
+lies flush north with u_fir under its pins, and the stage-1 delay flush west
+130 um lower, its pins facing FFT stage 1 below it. Only the FIR's output to
+FFT stage 1 passes round the delay's east end. Each
 south tower is 340 um high and its two macros take 2 x 118.78 um, which leaves
 102 um. At the average of 19 um2 a placed instance (630,600 um2 over 33,000),
 the cross-spectrum channel (784 x 102 um) would be 72% full with u_xspec and
@@ -803,7 +809,7 @@ the reorder channel (417 x 102 um) 67% full with u_reorder and u_pair. Both
 channels therefore open onto the 119 um gap between the towers, which takes the
 overflow and the spectral gate.
 
-The north edge carries 63 pins, which fit east of the north-west tower with the
+The north edge carries 63 pins, which fit east of the coefficient table with the
 18 sample pins between x 784 and the middle. The west edge carries 21 pins and
 the east edge 17. The pin order on each edge is given in marseille-sbs
 Interface, section 8.
@@ -826,11 +832,10 @@ The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
 straps, with Metal5 straps across the Metal4 supply pins (VDD!, VDDARRAY! and
 VSS!) of each SRAM. The Metal5 straps over the rows are 1.6 um wide at a
 75.6 um pitch, each centred on a rail of its own net, and join TopMetal1 only;
-the rails are fed by their own stacks to TopMetal1. Signals use Metal1 to
-Metal5, and TopMetal1 between the supply straps. TopMetal1 is needed because
-no other layer crosses an SRAM upright: without it, nets between the logic on
-both sides of the coefficient table detoured up to 900 um round its end and
-missed setup by 5.75 ns (run route-2). Clock nets use Metal4 and Metal5 only. The supply pins of the block
+the rails are fed by their own stacks to TopMetal1. Signals use Metal2 to
+Metal5, the top signal layer of the specification (route-3, which allowed
+TopMetal1 for signals, broke that limit with 134 nets and is superseded).
+Clock nets use Metal4 and Metal5 only. The supply pins of the block
 are on TopMetal1, and TopMetal2 is left to the chip. Static IR drop is at most
 3% per rail, computed with feed points only where the chip's TopMetal2 straps
 cross the block's TopMetal1 straps, at the pitch stated in marseille-sbs

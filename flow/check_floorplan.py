@@ -2,7 +2,8 @@
 # ============================================================================
 # check_floorplan.py  Floorplan targets on the placed database
 # ============================================================================
-# Run as: openroad -python -exit check_floorplan.py FLOORPLAN.odb PLACED.odb config.mk
+# Run as: openroad -python -exit check_floorplan.py FLOORPLAN.odb PLACED.odb config.mk MACROS.tcl
+# MACROS.tcl is the macro plan that flow/floorplan.py wrote.
 import re
 import sys
 import tomllib
@@ -70,7 +71,7 @@ def bits(block, name):
 
 
 def main():
-    floorplan_db, placed_db, config = sys.argv[1:4]
+    floorplan_db, placed_db, config, plan = sys.argv[1:5]
 
     # ------------------------------------------------------------------------
     # Utilisation at the start of placement
@@ -121,6 +122,18 @@ def main():
         check(inst.getOrient() in ORIENTS and inst.isFixed() and inside,
               f"{inst.getName()} {inst.getOrient()} {inst.getPlacementStatus()} at "
               f"({box[0]:.2f}, {box[1]:.2f}) inside the die")
+    # Each macro where the floorplan's plan puts it
+    planned = re.findall(r"^\s*\{(\S+)\}\s+([\d.]+)\s+([\d.]+)\s+(R0|MX)\s*$", Path(plan).read_text(), re.M)
+    check(len(planned) == 7, f"{len(planned)} macros in the plan {plan}")
+    for pattern, x, y, orient in planned:
+        found = [inst for inst in macros if re.fullmatch(pattern, inst.getName())]
+        if len(found) != 1:
+            check(False, f"{len(found)} macros match the plan's {pattern}")
+            continue
+        inst = found[0]
+        ox, oy = (v / dbu for v in inst.getLocation())
+        check(abs(ox - float(x)) < 0.01 and abs(oy - float(y)) < 0.01 and inst.getOrient() == orient,
+              f"{inst.getName()} at ({ox:.2f}, {oy:.2f}) {inst.getOrient()} as planned ({float(x):.2f}, {float(y):.2f}) {orient}")
     names = sorted(boxes)
     for i, first in enumerate(names):
         for second in names[i + 1:]:
@@ -239,16 +252,32 @@ def main():
         for _ in range(len(scan_flops) + 16):
             if net is None:
                 break
+            # The next scan flop or latch may sit behind repair buffers, and a
+            # buffer on the same net may feed functional logic instead, so
+            # every buffer of the net is followed
             step = None
-            for iterm in net.getITerms():
-                inst = iterm.getInst()
-                pin = iterm.getMTerm().getName()
-                master = inst.getMaster().getName()
-                if pin == "SCD" and master.startswith("sg13g2_sdf"):
-                    step = (inst, "Q")
-                elif master.startswith(("sg13g2_buf", "sg13g2_dllrq")) and iterm.isInputSignal() \
-                        and pin in ("A", "D"):
-                    step = step or (inst, "X" if pin == "A" else "Q")
+            seen = set()
+            frontier = [net]
+            while frontier and step is None:
+                current = frontier.pop(0)
+                if current.getName() in seen:
+                    continue
+                seen.add(current.getName())
+                if any(bterm.getName() == f"scan_out[{chain}]" for bterm in current.getBTerms()):
+                    net = current
+                    break
+                for iterm in current.getITerms():
+                    inst = iterm.getInst()
+                    pin = iterm.getMTerm().getName()
+                    master = inst.getMaster().getName()
+                    if pin == "SCD" and master.startswith("sg13g2_sdf"):
+                        step = (inst, "Q")
+                    elif master.startswith("sg13g2_dllrq") and pin == "D":
+                        step = step or (inst, "Q")
+                    elif master.startswith("sg13g2_buf") and pin == "A":
+                        out = inst.findITerm("X").getNet()
+                        if out is not None:
+                            frontier.append(out)
             if step is None:
                 break
             inst, output = step

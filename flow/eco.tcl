@@ -49,9 +49,29 @@ foreach net [$block getNets] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+}
 repair_design_helper
 repair_timing_helper
+
+# Only new and resized cells move: the rest are locked while they are
+# legalised, so that the clock tree and the trunk keep their routed wires
+# (final-1 moved cells beside its 166 hold buffers, rerouted 771 nets and
+# left clk_trunk_tracking_0 open)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set touched 0

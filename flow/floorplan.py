@@ -17,6 +17,7 @@ ASPECT        = 1.5      # width over height, long side north
 CORE_MARGIN   = 10.0     # um between die and core, at least
 SITE          = "CoreSite"
 PAIR_CHANNEL  = 100.0    # um between the macros of a facing pair
+FIR_GAP       = 130.0    # um between the coefficient table and the FFT delay below it
 SOUTH_GAP     = 110.0    # um between the two south towers
 GAIN_GAP      = 60.0     # um between the reorder tower and the gain table
 PIN_CLEARANCE = 30.0     # um between a pin group and the nearest macro
@@ -176,11 +177,16 @@ def main():
 
     x0, y0, x1, y1 = core
 
-    # North-west tower: FFT stage-1 delay flush north facing the coefficient table
-    width, height = size("fft_stage1")
-    place("fft_stage1", x0, y1 - height, "R0")
-    top_of_coef = y1 - height - PAIR_CHANNEL
-    place("fir_coef", x0, top_of_coef - size("fir_coef")[1], "MX")
+    # North-west corner: the coefficient table flush north with its pins down
+    # to the FIR, and the FFT stage-1 delay flush west below the FIR with its
+    # pins down to the FFT. A macro blocks every vertical signal layer, so the
+    # only crossing left is the FIR's output to FFT stage 1, round the east end
+    # of the delay memory. (route-2 had the two memories as a facing pair: the
+    # FFT's own nets then crossed the coefficient table between the channel and
+    # the stages below it, and setup missed by 5.754 ns.)
+    width, height = size("fir_coef")
+    place("fir_coef", x0, y1 - height, "R0")
+    place("fft_stage1", x0, y1 - height - FIR_GAP - size("fft_stage1")[1], "R0")
 
     # South-east tower: reorder banks flush south and east
     width, height = size("reorder_bank0")

@@ -15,6 +15,7 @@ from pathlib import Path
 ROOT    = Path(__file__).resolve().parents[2]
 SPOIL   = ROOT / "tests" / "negative" / "spoil.py"
 VARIANT = "negative"
+PLAN    = []          # the macro plan, set from --plan
 GAIN    = "u_combiner.u_gain.u_macro"
 
 # A sub-make must see only the variables given here, never the caller's
@@ -66,7 +67,7 @@ def link(good, target):
 # Floorplan check
 # ----------------------------------------------------------------------------
 def floorplan_command(folder):
-    return make("check-floorplan", WORK_HOME=folder / "flow", FLOW_VARIANT=VARIANT)
+    return make("check-floorplan", WORK_HOME=folder / "flow", FLOW_VARIANT=VARIANT, MACRO_PLAN=PLAN[0])
 
 
 def floorplan_good(folder, inputs):
@@ -276,8 +277,10 @@ def main():
     parser.add_argument("--grid", required=True)
     parser.add_argument("--cts", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--plan", required=True, help="the macro plan that flow/floorplan.py wrote")
     parser.add_argument("cases", nargs="*", help=f"some of {', '.join(CASES)}")
     inputs = parser.parse_args()
+    PLAN.append(os.path.abspath(inputs.plan))
     unknown = [name for name in inputs.cases if name not in CASES]
     if unknown:
         parser.error(f"no case {', '.join(unknown)}")
