@@ -117,6 +117,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds ;
+
 # ----------------------------------------------------------------------------
 # Timing ECO
 # ----------------------------------------------------------------------------
@@ -153,6 +155,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_SOURCE) $(ECO_TCL) $(BASE_SPEF)/report.json
 # Rebuilds every stage that changed, runs the sign-off command, then the
 # project's own scripts on the routed database and the hand-off views. Each
 # runs even when an earlier one fails; the target fails if any did.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command
 SIGNOFF_OUT ?= $(BUILD)/signoff/sbs
 SPEF_LINKS   = $(BUILD)/signoff/spef
 FINAL_ODB    = $(ECO_RESULTS)/6_final.odb
@@ -160,7 +163,7 @@ FINAL_ODB    = $(ECO_RESULTS)/6_final.odb
 signoff: eco
 	mkdir -p $(SPEF_LINKS)
 	status=0; \
-	signoff run $(ROOT)/signoff/sbs.toml -D variant=$(ECO_VARIANT) -j $(or $(SIGNOFF_CORES),8) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(ROOT)/signoff/sbs.toml -D variant=$(ECO_VARIANT) -j $(or $(SIGNOFF_CORES),8) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	ln -sf $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SPEF_LINKS)/slow.spef; \
 	ln -sf $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(SPEF_LINKS)/fast.spef; \
 	$(MAKE) --no-print-directory trunk-report TRUNK_ODB=$(FINAL_ODB) TRUNK_SPEF=$(SPEF_LINKS)/%s.spef || status=1; \

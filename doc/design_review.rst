@@ -203,6 +203,35 @@ The following weaknesses are known and stay open.
     index is therefore set only from reset to the first swap, while read_ok
     is 0 in both forms, and every output of the read side is qualified by it.
 
+* Two control mutants of the drawn 20 survive, after two more were given
+  tests (run folder ``build/h_mut/run2``: 27 of 30 and 18 of 20, against 16
+  of 20 before). The reset synchroniser's output flop kept through a reset
+  (mutant 93) is caught by ``test=resets``, which stops clk_smp in mid-frame,
+  asserts rst_smp_n and expects the spectrum outputs at 0 at once. The HOLD
+  term of the coefficient access gate held on (mutant 94) is caught by
+  ``test=tables``, which asks for STANDBY in HOLD just after a frame boundary
+  and expects the next table access to be refused. Neither survivor below was
+  shown by a proof. The argument is given, and in a side-by-side simulation
+  of each mutant against the design over the twelve runs and 1,000 random
+  reset sequences at FFT level, no output differed, while the same set-up
+  showed differences for 93 and 94.
+
+  - u_fft memory_ready stuck at 1 (mutant 92). The only effect is extra
+    stage-1 marks taken from stale memory words in the first 128 front-clock
+    cycles after a reset. The first true mark always arrives at cycle 128,
+    the marks pass through fixed delays, so the stale marks come first at
+    every stage, and each stage's index counter is reset by the true one.
+    What is left is one extra valid cycle ahead of the first frame, a write
+    to one reorder address. That frame is never synchronised, and the reorder
+    reads only frames that it has written whole, so the word is overwritten
+    before any read.
+  - u_fft out_bad without its reset (mutant 100). The register keeps a stale
+    value only from the reset to the first front-clock edge, since the front
+    gate is closed in reset. Its only reader is u_reorder, and only while
+    in_valid is high. The spectral clock has the same enable as the front
+    clock, so its first edge is the front clock's, and at that edge
+    out_valid is still 0 from reset. The same edge clears out_bad.
+
 * The saturation flag of u_xspec (STATUS bit 3) can never be set, so its
   write-one-to-clear is not tested. The clamp, the flag and the 33rd bit of
   each sum cost 137 cells (about 1,150 um2) in a stand-alone synthesis of
@@ -246,3 +275,9 @@ of lines and 98.4% of branches).
    * - Every macro simulated by the testbench's SRAM model
      - all
      - the kit's model compiled ahead of it (no bench SRAM model stands for the coefficient table)
+   * - Spectrum outputs at 0 as soon as rst_smp_n falls, with clk_smp stopped
+     - ``resets``
+     - mutant 93 (reset synchroniser output kept through the reset): bin 10 stayed on the port, seeds 1 to 5
+   * - Table access refused in HOLD once MODE asks for STANDBY
+     - ``tables``
+     - mutant 94 (HOLD term of the access gate held on): the coefficient write got status OK, seeds 1 to 5

@@ -52,7 +52,126 @@ global_route -start_incremental
 foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
+
+# ----------------------------------------------------------------------------
+# Clock nets round an SRAM
+# ----------------------------------------------------------------------------
+# A macro blocks every vertical layer, so a tree net whose driver lies on one
+# side of an SRAM and some loads on the other runs round the SRAM's end. Where
+# such a load sees more than 0.16 ns at slow (about 130 ps at typical), the
+# loads beyond the SRAM get a buffer of their own at its open end (route-4:
+# 162 ps at typical on u_fir.window_q[4][1], fed from below the stage-1 delay).
+set dbu [$block getDbUnitsPerMicron]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+proc ::eco_point {term} {
+  if {[[[$term getInst] getMaster] isBlock]} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [[$term getInst] getLocation]
+}
+
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set drivers {}
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend drivers $term
+    } elseif {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  lassign [::eco_point [lindex $drivers 0]] driver_x driver_y
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {$driver_x <= [$box xMin] || $driver_x >= [$box xMax]} {
+      continue
+    }
+    set below [expr {$driver_y < [$box yMin]}]
+    if {!$below && $driver_y < [$box yMax]} {
+      continue
+    }
+    set far {}
+    set worst 0.0
+    foreach term $loads {
+      lassign [::eco_point $term] x y
+      if {$x <= [$box xMin] || $x >= [$box xMax]} {
+        continue
+      }
+      if {($below && $y >= [$box yMax]) || (!$below && $y < [$box yMin])} {
+        set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        lappend far $pin
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$far eq {} || $worst <= 0.16} {
+      continue
+    }
+    set x [expr {[$box xMax] / double($dbu) + 20.0}]
+    set y [expr {$below ? [$box yMax] / double($dbu) + 20.0 : [$box yMin] / double($dbu) - 20.0}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $far -location [list $x $y] \
+      -buffer_name clk_macro_buf_$split -net_name clk_macro_net_$split
+    utl::info FLW 32 "ECO: [$net getName] round [$macro getName], [llength $far] loads at up to [format %.3f $worst] ns behind clk_macro_buf_$split"
+    incr split
+  }
+}
+
 repair_design_helper
+
+# ----------------------------------------------------------------------------
+# SRAM inputs
+# ----------------------------------------------------------------------------
+# A byte-masked word drives two pins half the macro apart (A_DIN[8] and
+# A_DIN[40]), and repair_design judges the nets that it builds without their
+# wires (route-4's first ECO put a sg13g2_buf_1 there, and the pin saw 1.023
+# ns against 0.595 ns). Weak buffers on a net to an SRAM input are sized up
+# where the pin sees more than 0.45 ns at slow or the net spans over 150 um.
+set strong [[ord::get_db] findMaster sg13g2_buf_4]
+set sized {}
+foreach macro $macros {
+  foreach term [$macro getITerms] {
+    set net [$term getNet]
+    if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins "[$macro getName]/[[$term getMTerm] getName]"]
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      lassign [::eco_point $other] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {[get_property $pin slew_max] <= 0.45 && $span <= 150.0} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set inst [$driver getInst]
+      if {[$driver isOutputSignal] && [regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]
+          && [lsearch -exact $sized [$inst getName]] < 0} {
+        $inst swapMaster $strong
+        lappend sized [$inst getName]
+      }
+    }
+  }
+}
+utl::info FLW 33 "ECO: [llength $sized] buffers on SRAM inputs sized up to sg13g2_buf_4"
+
 repair_timing_helper
 
 # Only new and resized cells move: the rest are locked while they are
@@ -89,6 +208,20 @@ foreach net [$block getNets] {
 }
 utl::info FLW 31 "ECO: $touched nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The new global routes get diodes now, with the base flow's margin, so that
+# detailed routing ends without antenna violations
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# Every signal net is routed again from its guides. Routing only the touched
+# nets left three trunk nets with their wide rule open at a buffer's Metal1
+# pin in route-4's first ECO, and one in final-1.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Routing, fill and supplies

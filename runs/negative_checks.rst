@@ -59,25 +59,33 @@ scan-swap        scan-sim          scan_in[2] and scan_in[3] swapped at      ``c
                                                                              ``scan_shift: FAIL: scan shift mismatch``
 ===============  ================  ========================================  ===========================================================================  ==========================================
 
-Seven of the eight bad inputs were caught. On the bad clock-tree database
+On route-1's inputs, seven of the eight bad inputs were caught. On the bad clock-tree database
 the front region reached 2.628 ns at the slow corner, so the skew limit
 failed and the insertion limit did not. The shift case took 141 s, the grid
 case 96 s and the trunk case 76 s. Each of these times includes the run on
 the good input.
 
-3. Miss
-=======
+3. Miss, and its fix
+====================
 
-The floorplan check passes a memory that is moved off its planned place when
-the move is small. flow/check_floorplan.py holds no planned macro positions.
-It checks orientation, fixed status, the die, overlaps, pin clearance and
-the Metal5 crossings of the supply bars. A move is therefore seen only when
-it takes supply bars out from under the memory's own Metal5 stripes, or
-brings the memory within 30 um of a pin. While the checks were being set up,
-the same SRAM 20 um north also passed, while 5 um west failed (3 bars not
-crossed) and 60 um north failed (six scan_out pins and 30 bars). The case
-stays in and fails until the check compares each macro with the macro
-placement written by flow/floorplan.py.
+The floorplan check passed a memory that is moved off its planned place when
+the move is small. flow/check_floorplan.py then held no planned macro
+positions. It checked orientation, fixed status, the die, overlaps, pin
+clearance and the Metal5 crossings of the supply bars. A move was therefore
+seen only when it took supply bars out from under the memory's own Metal5
+stripes, or brought the memory within 30 um of a pin. While the checks were
+being set up, the same SRAM 20 um north also passed, while 5 um west failed
+(3 bars not crossed) and 60 um north failed (six scan_out pins and 30 bars).
+
+At commit ce0856f the check compares each macro's origin and orientation with
+the plan that flow/floorplan.py writes (macros.tcl, given as a fourth
+argument). The three floorplan cases were run again on that commit's
+placement (build/flow/results/ihp-sg13g2/sbs_top/base, the floorplan of
+route-4), with ``make negative NEGATIVE_CASES="floorplan-macro floorplan-gap
+floorplan-pin"``: the good input passed, and all three were caught. The gap
+case now prints ``FAIL  u_combiner.u_gain.u_macro at (1670.88, 388.90) MX as
+planned (1670.88, 408.90) MX``. The other five cases were not run again on
+that commit.
 
 4. Not checked
 ==============

@@ -104,6 +104,6 @@ reason = "each reset pin reaches only its two-flop reset synchroniser"
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
-from   = ["u_ring.rdata_q[30]"]
+from   = ["u_ring.rdata_q"]
 to     = ["scan_out"]
-reason = "scan_out[7] carries the last flop of chain 7, which only the tester samples, and only in shift"
+reason = "scan_out[7] carries the last flop of chain 7, a bit of u_ring.rdata_q that placement picks, which only the tester samples, and only in shift"

@@ -1266,6 +1266,25 @@ module sbs_tb;
       fail($sformatf("%s: %s %04h gave status %0d, expected %0d", what, write ? "write" : "read", address, status, expected));
   endtask
 
+  // In HOLD: writes MODE = STANDBY just after a frame boundary of the port
+  // tracker, then a coefficient word, which must be refused (section 6.3).
+  // Zero samples with a sync every 256 slots fix the boundaries; the port
+  // accepts nothing in HOLD. The MODE write is taken about 70 slots after
+  // it starts (slot 45), and the coefficient access 160 slots after that
+  // (slot 205), about 45 slots clear of the enable edge on either side, so
+  // the state is still HOLD for the access.
+  localparam int HOLD_EXIT_SLOT = 230;
+
+  task automatic hold_exit_access(input logic [31:0] value);
+    comb_count = 0;
+    comb_slot = 0;
+    source = SOURCE_COMB;
+    wait (comb_slot >= 300 && comb_slot % 256 == HOLD_EXIT_SLOT);
+    reg_write(ADDR_MODE, MODE_STANDBY);
+    expect_status(1, ADDR_COEF + 16'd5, value, ST_BUSY, "HOLD with STANDBY requested");
+    source = SOURCE_IDLE;
+  endtask
+
   task automatic run_tables();
     logic [31:0] data;
     logic [31:0] old_gain;
@@ -1294,8 +1313,14 @@ module sbs_tb;
     reg_expect(ADDR_COEF + 16'd5, 32'hFFFF_FFFF, 32'h5566_7788);
     wait_power_state(PS_HOLD, 4);
 
+    // HOLD with STANDBY requested: a table access is refused at once
+    // (section 6.3), although the state stays HOLD until the enables fall
+    // before the next frame boundary. Syncs at the port set the always-on
+    // tracker, so that the MODE write lands just after a boundary and the
+    // access about 160 slots later, before the state can leave HOLD.
+    hold_exit_access(32'h3333_4444);
+
     // back to STANDBY: refused writes leave the tables alone
-    reg_write(ADDR_MODE, MODE_STANDBY);
     wait_power_state(PS_STANDBY, 16);
     expect_status(1, ADDR_GAIN + 16'd9, 32'h1111_2222, ST_BUSY, "STANDBY");
     expect_status(1, ADDR_COEF + 16'd5, 32'h3333_4444, ST_BUSY, "STANDBY");
@@ -1457,6 +1482,40 @@ module sbs_tb;
     enter_run();
     start_stream();
     finish_stream();
+    reset_clears_port();
+  endtask
+
+  // The spectrum outputs are 0 from the assertion of rst_smp_n on
+  // (specification section 4), with no clock edge needed: clk_smp stops
+  // in mid-frame, the reset falls, and the port must read 0 at once.
+  task automatic reset_clears_port();
+    bit flowing;
+    output_mode = OUTPUT_FREE;
+    stim_position = 0;
+    source = SOURCE_FILE;
+    flowing = 0;
+    for (int c = 0; c < 3000 + unroll_stop; c++) begin
+      @(negedge clk_smp);
+      #(smp_period / 4.0);
+      if (spec_valid && {spec_bin, spec_sideband} == 8'd20) begin
+        flowing = 1;
+        break;
+      end
+    end
+    if (!flowing) fail("no frame came out before the reset with clk_smp stopped");
+    smp_clock_hold = 1;
+    #(smp_period);
+    rst_smp_n = 1'b0;
+    tables_valid = 0;
+    source = SOURCE_IDLE;
+    #(smp_period);
+    if ({spec_re, spec_im, spec_bin, spec_sideband, spec_valid, spec_frame} != '0)
+      fail($sformatf("spectrum outputs not cleared by rst_smp_n with clk_smp stopped: valid %0b bin %0d re %0d im %0d",
+                     spec_valid, spec_bin, spec_re, spec_im));
+    smp_clock_hold = 0;
+    wait_smp(8);
+    rst_smp_n = 1'b1;
+    wait_smp(8);
   endtask
 
   // ------------------------------------------------------------------------
