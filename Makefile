@@ -15,7 +15,7 @@ REPORTS    = $(WORK_HOME)/reports/ihp-sg13g2/sbs_top/$(FLOW_VARIANT)
 CTS_TCL    = $(addprefix $(ROOT)/flow/,trunk.tcl trunk_balance.tcl ring_balance.tcl cts_post.tcl)
 ROUTE_TCL  = $(addprefix $(ROOT)/flow/,fastroute.tcl global_route_post.tcl)
 ECO_TCL    = $(ROOT)/flow/eco.tcl
-SETTINGS   = $(ROOT)/flow/config.mk $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(ROOT)/flow/trunk_report.tcl,$(wildcard $(ROOT)/flow/*.tcl)) $(ROOT)/constraints/func.sdc $(ROOT)/constraints/flow.sdc
+SETTINGS   = $(ROOT)/flow/config.mk $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(ROOT)/flow/eco_balance.tcl $(ROOT)/flow/trunk_report.tcl,$(wildcard $(ROOT)/flow/*.tcl)) $(ROOT)/constraints/func.sdc $(ROOT)/constraints/flow.sdc
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -117,37 +117,48 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-$(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds ;
 
 # ----------------------------------------------------------------------------
 # Timing ECO
 # ----------------------------------------------------------------------------
 # The routed database is extracted by the sign-off command alone, and the ECO
 # repairs on those parasitics, since the flow's SPEF is nominal and hides
-# setup misses at maximum RC. The repaired database is written as 6_1_fill.odb
-# of its own variant, where the flow's final report and GDS are run, so the
-# base stays as routed.
-ECO_VARIANT ?= $(FLOW_VARIANT)_eco
-ECO_SOURCE  ?= $(RESULTS)/6_final.odb
-BASE_SPEF   ?= $(BUILD)/signoff/$(FLOW_VARIANT)
-ECO_SPEF    ?= $(BASE_SPEF)/parasitics/%s_*.spef
-ECO_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(ECO_VARIANT)
-ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) \
-               SBS_NETLIST=$(NETLIST) SBS_FLOORPLAN=$(FLOORPLAN)
+# setup misses at maximum RC. Each round writes 6_1_fill.odb of its own
+# variant, where the flow's final report and GDS are run. A second round
+# repairs the first on its own extraction, since the first judges its new
+# clock buffers and every rerouted wire without parasitics (route-4: hold
+# +0.003 ns after one round).
+ECO_VARIANT  ?= $(FLOW_VARIANT)_eco
+ECO2_VARIANT ?= $(FLOW_VARIANT)_eco2
+BASE_SPEF    ?= $(BUILD)/signoff/$(FLOW_VARIANT)
+ECO_SPEF     ?= $(BUILD)/signoff/$(ECO_VARIANT)
+ECO_RESULTS   = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(ECO_VARIANT)
+ECO2_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(ECO2_VARIANT)
+
+# ECO round: variant, source database, sign-off folder with its parasitics,
+# and extra settings (the second round balances the clk_smp branches)
+define eco_round
+	mkdir -p $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(1)
+	SBS_ECO_SOURCE=$(2) SBS_ECO_SDC=$(RESULTS)/5_route.sdc SBS_ECO_SPEF='$(3)/parasitics/%s_*.spef' $(4) \
+	    $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
 
 base-parasitics: $(BASE_SPEF)/report.json
 
 $(BASE_SPEF)/report.json: $(RESULTS)/6_final.gds
 	signoff run $(ROOT)/signoff/sbs.toml --only parasitics -D variant=$(FLOW_VARIANT) -j 8 --out $(BASE_SPEF)
 
-eco: $(ECO_RESULTS)/6_final.gds
+$(ECO_SPEF)/report.json: $(ECO_RESULTS)/6_final.gds
+	signoff run $(ROOT)/signoff/sbs.toml --only parasitics -D variant=$(ECO_VARIANT) -j 8 --out $(ECO_SPEF)
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_SOURCE) $(ECO_TCL) $(BASE_SPEF)/report.json
-	mkdir -p $(ECO_RESULTS)
-	SBS_ECO_SOURCE=$(ECO_SOURCE) SBS_ECO_SDC=$(RESULTS)/5_route.sdc SBS_ECO_SPEF='$(ECO_SPEF)' \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_ECO) do-6_report do-gds
+eco: $(ECO2_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(ECO_TCL) $(BASE_SPEF)/report.json
+	$(call eco_round,$(ECO_VARIANT),$(RESULTS)/6_final.odb,$(BASE_SPEF))
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(ECO_TCL) $(ROOT)/flow/eco_balance.tcl $(ECO_SPEF)/report.json
+	$(call eco_round,$(ECO2_VARIANT),$(ECO_RESULTS)/6_final.odb,$(ECO_SPEF),SBS_ECO_BALANCE=1)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -158,12 +169,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_SOURCE) $(ECO_TCL) $(BASE_SPEF)/report.json
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command
 SIGNOFF_OUT ?= $(BUILD)/signoff/sbs
 SPEF_LINKS   = $(BUILD)/signoff/spef
-FINAL_ODB    = $(ECO_RESULTS)/6_final.odb
+FINAL_ODB    = $(ECO2_RESULTS)/6_final.odb
 
 signoff: eco
 	mkdir -p $(SPEF_LINKS)
 	status=0; \
-	signoff run $(ROOT)/signoff/sbs.toml -D variant=$(ECO_VARIANT) -j $(or $(SIGNOFF_CORES),8) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ROOT)/signoff/sbs.toml -D variant=$(ECO2_VARIANT) -j $(or $(SIGNOFF_CORES),8) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	ln -sf $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SPEF_LINKS)/slow.spef; \
 	ln -sf $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(SPEF_LINKS)/fast.spef; \
 	$(MAKE) --no-print-directory trunk-report TRUNK_ODB=$(FINAL_ODB) TRUNK_SPEF=$(SPEF_LINKS)/%s.spef || status=1; \
@@ -181,8 +192,8 @@ signoff: eco
 # sign-off's extraction with %s for the corner; where it is missing, the views
 # are timed on a nominal extraction of their own.
 HANDOFF_DIR  ?= $(BUILD)/handoff
-HANDOFF_ODB  ?= $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(ECO_VARIANT)/6_final.odb
-HANDOFF_GDS  ?= $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(ECO_VARIANT)/6_final.gds
+HANDOFF_ODB  ?= $(ECO2_RESULTS)/6_final.odb
+HANDOFF_GDS  ?= $(ECO2_RESULTS)/6_final.gds
 HANDOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/%s.spef
 HANDOFF_JOBS ?= 3
 

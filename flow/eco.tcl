@@ -4,6 +4,7 @@
 # Run by the flow's run target in the ECO variant, with SBS_ECO_SOURCE (the
 # routed database), SBS_ECO_SDC and SBS_ECO_SPEF set. SBS_ECO_SPEF may hold
 # %s for the corner and a wildcard, as sign-off writes one file a corner.
+set ::eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SBS_ECO_SOURCE)
@@ -51,6 +52,11 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+
+# Second round only
+if {[info exists ::env(SBS_ECO_BALANCE)]} {
+  source [file join $::eco_dir eco_balance.tcl]
 }
 
 # ----------------------------------------------------------------------------

@@ -5,10 +5,10 @@ include = "signoff/sbs.limits.toml"
 design  = "design.json"
 patience = 8
 
-# The final database is the ECO stage's; make base-parasitics extracts the
+# The final database is the second ECO round's; make base-parasitics extracts the
 # routed base with variant = "base"
 [vars]
-variant = "base_eco"
+variant = "base_eco2"
 
 [files]
 synth = "build/synth/sbs_top.v"
