@@ -175,6 +175,108 @@ die edge). The trunk report on final-1 gave 2.246 ns and 0.385 ns at slow and
 script counted hold delay cells (sg13g2_dlygate) as latches and stopped on
 final-1; it now matches latches as sg13g2_dll, and gave 94.6%.
 
+9. Floorplan change, route-4
+----------------------------
+
+Route-3's TopMetal1 signals broke the top-layer limit, so route-4 (commit
+ce0856f) keeps signals on Metal2 to Metal5 and removes the cause instead. The
+coefficient table now lies flush north (R0) with u_fir under its pins, and the
+FFT stage-1 delay flush west 130 um lower (R0), with FFT stage 1 under its
+pins. Only the FIR's output passes round the delay's east end. The build ran
+from synthesis.
+
+flow/crossing_nets.py counts the nets whose cells all lie within a macro's x
+span, some above it and some below. On route-4's placement it gave 0 for the
+coefficient table (route-2: 58) and 14 for the stage-1 delay (u_fft.delay2
+registers placed above it). The upper macro of each facing pair counts the
+nets into its channel, as planned (u_xspec bank 1: 58, u_reorder bank 1: 46,
+gain table: 25).
+
+=====================================  ===========  ===========
+                                       route-2      route-4
+=====================================  ===========  ===========
+global-route overflow                  0            0
+router violations                      0            0
+routed wire (um)                       2,728,292    2,689,051
+TopMetal1 wire (um)                    0            0
+detailed route (min)                   17.8         16.4
+setup WNS, extracted, before ECO (ns)  -5.754       -1.74
+hold WNS, extracted, before ECO (ns)   -0.025       -0.18
+=====================================  ===========  ===========
+
+Route-4's worst path runs from u_xspec.bank_done to u_estimator.x[31]. A
+sg13g2_sdfrbpq_1 and a sg13g2_a21oi_1 in the cross-spectrum channel drive
+0.23 pF each to the estimator, which the placer split between the centre and
+the area above the cross-spectrum tower. The flow's repair after the tree
+judged those nets on placement estimates, which do not see the way round the
+SRAM. The ECO on sign-off's parasitics takes it (section 10).
+
+10. ECO and whole run final-2
+-----------------------------
+
+The first ECO on route-4 (variant base_eco, commit ce0856f) repaired setup
+from -1.74 ns on 52 endpoints to within the 0.05 ns margin but one, added 233
+hold buffers and routed 516 nets again. The whole run final-2 on it failed
+these checks, while slack (39 of 39), rtl, equivalence, gate-level
+simulation, mutants, IR drop and power passed:
+
+* routing, lvs and parasitics: clk_trunk_always_on_0, clk_trunk_tracking_0
+  and clk_trunk_spectral_0 open at a buffer's Metal1 pin. The ECO left their
+  pins and cells alone, but the router's antenna rounds routed them again
+  with their wide rule and did not reach the pin.
+* electrical: 16 pins of the coefficient table at slow, worst A_DIN[8] at
+  1.023 ns against 0.595 ns. Each write data bit drives two pins half the
+  macro apart (A_DIN[8] and A_DIN[40]), and the ECO's repair_design had
+  buffered that net with a sg13g2_buf_1, judged without its wire (0.121 pF).
+* clocks: 162.37 ps at typical on u_fir.window_q[4][1] and one more clock
+  pin. The tree's net clknet_7_46__leaf_clk_front_tap is driven from below
+  the stage-1 delay and has four loads above it, so it runs round the
+  delay's east end.
+* crossings: the entry named u_ring.rdata_q[30], while route-4's chain 7
+  ends at u_ring.rdata_q[24].
+
+Commit f0a3312 changes the ECO accordingly. Tree nets whose loads lie beyond
+an SRAM from their driver and see more than 0.16 ns at slow get a
+sg13g2_buf_16 at the SRAM's open end (eight nets on route-4). Weak buffers on
+SRAM input nets are sized up to sg13g2_buf_4 after repair_design (37). The
+new global routes get diodes with the base flow's margin, and every signal
+net is then routed again from its guides, as the base was. The crossing entry
+names the u_ring.rdata_q bus.
+
+11. Second ECO round and branch balance
+---------------------------------------
+
+The first round of f0a3312 (variant base_eco) passed routing, parasitics,
+slack, clocks, electrical and crossings in a run of those checks alone, with
+setup +0.147 ns and hold +0.003 ns. Hold had lost 0.1 ns because the round
+judged its new clock buffers and every rerouted wire without parasitics. The
+trunk report on sign-off's extraction failed at slow with a skew of 0.598 ns.
+The base itself gave 0.576 ns: 25 spectral registers under four leaf
+buffers in the reorder channel arrived at 2.597 ns, fed round bank 1 from
+above, and three tracking registers on upper tree nets at 2.022 ns. The
+spectral branch also carried two delay stages (0.213 ns) that flow/
+trunk_balance.tcl had added on placement estimates.
+
+Commit d7d29d7 adds a second round (variant base_eco2) on the first's own
+extraction. Before its repair, flow/eco_balance.tcl took one delay stage out
+of the spectral branch (0.105 ns, spread 0.598 to 0.531 ns in the round's
+view) and gave a sg13g2_buf_4 each to the 12 registers more than 0.45 ns
+ahead of the latest. The repair added 17 hold buffers, and every net was
+routed again from its guides, with 0 router violations and no antenna round.
+
+===============================  ==========  ==========  ==========
+                                 route-4     first ECO   second ECO
+===============================  ==========  ==========  ==========
+setup WNS, slow (ns)             -1.74       +0.147      +0.149
+hold WNS, fast (ns)              -0.18       +0.003      +0.095
+clk_smp skew, slow (ns)          0.576       0.598       0.451
+clk_smp skew, fast (ns)          0.281       0.287       0.270
+clk_smp insertion, slow (ns)     2.597       2.619       2.553
+===============================  ==========  ==========  ==========
+
+The figures are from sign-off's extraction of each database (runs of
+parasitics, slack and clocks alone) and from the trunk report on it.
+
 9. Not checked
 --------------
 
