@@ -277,10 +277,37 @@ clk_smp insertion, slow (ns)     2.597       2.619       2.553
 The figures are from sign-off's extraction of each database (runs of
 parasitics, slack and clocks alone) and from the trunk report on it.
 
-9. Not checked
---------------
+12. Release run release-1
+-------------------------
 
-* The rtl, electrical and clocks checks on the final database were not seen
-  before the whole run.
-* The floorplan check does not compare macro positions with the plan: an
-  SRAM moved 20 um south passed it (runs/negative_checks.rst).
+``make signoff SIGNOFF_FLAGS=--release`` on commit 862c091 took the second
+round's database (nothing was rebuilt) and ended in SIGNOFF PASS, 30 checks
+passed and none pending. Its figures equal final-3's. drc passed the main
+decks in 688 s. The release leaves the kit's extra decks out above 10,000
+cells, so they did not run on this database. The project's own scripts passed
+in the same target:
+
+==========================  ===============================================
+script                      result
+==========================  ===============================================
+trunk report, slow          insertion 2.553 ns, skew 0.451 ns
+trunk report, fast          insertion 1.178 ns, skew 0.270 ns
+enable slack                3.918 ns setup, 0.601 ns hold at least
+scan shift                  8 chains of 1,034 or 1,035, 0 errors
+gated share                 94.6% (7,825 of 8,276)
+four-state simulation       pass
+hand-off views              21 of 21 tasks
+==========================  ===============================================
+
+13. Not checked
+---------------
+
+* The kit's extra DRC decks did not run on the released database. They gave
+  0 markers on route-2, and on final-2 the only markers (M4.d and M5.d) were
+  on its open trunk nets; extra0 and extra4 were stopped there.
+* The clock buffers that the first ECO round places at an SRAM's east end
+  land outside the core where the SRAM is flush with the east edge (reorder
+  bank 1, gain table), and the legaliser moves them. The clock slew check
+  passes on those nets.
+* u_xspec and u_estimator are each placed in two areas. No placement region
+  was tried.

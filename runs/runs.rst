@@ -25,6 +25,10 @@ cts-2       f33c057       clock tree          +0.053  0       +0.100  \-        
 route-2     f33c057       GDS                 -5.754  -66.41  -0.025  0         0    \-          closure.rst
 route-3     f33c057       GDS                 +0.10   \-      -0.09   0         0    \-          closure.rst
 final-1     c6fdd61       ECO, whole run      +0.117  0       +0.080  \-        1    1,196,341   closure.rst
+route-4     ce0856f       GDS                 -1.74   \-      -0.18   0         0    \-          closure.rst
+final-2     ce0856f       ECO, whole run      +0.147  0       +0.003  \-        3    \-          closure.rst
+final-3     d7d29d7       two ECOs, --record  +0.149  0       +0.095  \-        0    1,196,844   closure.rst
+release-1   862c091       whole, --release    +0.149  0       +0.095  \-        0    1,196,844   closure.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
@@ -38,3 +42,12 @@ before its TopMetal1 line); its figures are from the project's timing script
 on sign-off's extracted parasitics, before an ECO that was stopped at
 -3.156 ns. final-1's area is the sign-off cell area and its DRC figure the
 router check's open net.
+
+route-4 moved the coefficient table flush north and the stage-1 delay flush
+west below it; its slack is sign-off's on the routed base before any ECO.
+final-2 is the whole run on route-4's first ECO, stopped once the drc decks
+alone were left; its DRC figure is the router check's three open trunk nets.
+final-3 ran every check but drc with --record on the second ECO round; its
+area is sign-off's cell area.
+release-1 is ``make signoff SIGNOFF_FLAGS=--release`` on the final-3 database:
+SIGNOFF PASS, with the kit's extra DRC decks left out by the release.

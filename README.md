@@ -12,54 +12,58 @@ modes (func, shift) and four regional clock gates on a planned trunk.
 
 ![Routed sbs_top](doc/images/routed.png)
 
-The picture shows the routed database of run route-3 (commit f33c057) by
+The picture shows the final database (variant base_eco2 of commit d7d29d7) by
 unit: SRAMs in dark grey, FFT blue, FIR and ingress light blue, reorder and
 pair light green, combiner dark green, cross-spectrum orange, estimator red,
-control grey.
+control grey. The coefficient table lies flush north over u_fir, and the FFT
+stage-1 delay flush west below it.
 
-**The design is not signed off.** The whole run final-1 (`make signoff` on
-commit c6fdd61, flow of f33c057) ended in SIGNOFF FAIL: setup, hold, clocks,
-rtl, LVS apart from one net, IR, power and gate-level simulation pass; one
-clock net left open by the ECO's reroute, 134 nets on TopMetal1, slew at the
-coefficient table's data pins, one crossing entry naming the old chain end,
-and the missing runs/signoff.csv failed. Every miss stands in
-signoff/pending; the crossing entry was corrected after the run and has not
-been run again. Release 1.0 has not been made.
+**Release 1.0 is signed off.** `make signoff SIGNOFF_FLAGS=--release` on
+commit 862c091 (run release-1, final database of commit d7d29d7) ended in
+SIGNOFF PASS with 30 checks passed and none open, and the project's own
+scripts and the hand-off views passed with it. The release run leaves the
+kit's extra DRC decks out above 10,000 cells, so they were not run on this
+database (see Open below).
 
 ## Targets and results
 
-Each figure names the run that made it; runs/ holds the records. final-1 is
-the whole sign-off run on the ECO database of route-3.
+Each figure names the run that made it; runs/ holds the records. final-3 is
+the sign-off run with `--record` on the final database (every check but drc,
+28 passed, runs/signoff.csv), and release-1 the whole run with `--release` on
+the same database.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Samples and bins per cycle (sustained workload) | 1.0 | 1.0 and 1.0 | final-1, bench | c6fdd61 |
-| Testbench runs passing | 12 of 12 | 12 of 12 | final-1, bench | c6fdd61 |
-| Mutants caught, all modules and control | 85% and 70% | 90.0% and 80.0% | final-1, mutants | c6fdd61 |
-| Line and branch coverage | 90% | 98.8% and 98.4% | final-1, coverage | c6fdd61 |
-| Synthesised cells (logic, without ABC buffers) | 1.5 x plan | 59,892 logic, 67,854 synthesised; size passes | final-1, size | c6fdd61 |
-| Outline | 2,097.90 x 1,398.60 um | 2,097.90 x 1,398.60 um (goals pass) | final-1, goals | c6fdd61 |
-| Setup WNS, slow, func | 0 | +0.117 ns | final-1, slack | c6fdd61 |
-| Hold WNS, fast, func and shift | 0 | +0.080 ns | final-1, slack | c6fdd61 |
-| Clock slew, port skew, insertion | 150 ps, 1.2 ns | 117.4 ps, 0.092 ns, 2.403 ns (clk_ring, slow); clocks passes | final-1, clocks | c6fdd61 |
-| clk_smp insertion and skew, slow | 2.7 / 0.5 ns | 2.246 / 0.385 ns | final-1, trunk report | c6fdd61 |
-| clk_smp insertion and skew, fast | 2.7 / 0.5 ns | 1.021 / 0.200 ns | final-1, trunk report | c6fdd61 |
-| Regional enable slack, slow and fast | positive | 4.504 ns setup, 0.629 ns hold at least | final-1, trunk report | c6fdd61 |
-| Static IR drop | 3% | 0.13% (1.58 mV) | final-1, ir | c6fdd61 |
-| Power on the workload | report | 93.6 mW | final-1, power | c6fdd61 |
-| RTL match of the final netlist | pass | 7 of 7 | final-1, rtl | c6fdd61 |
-| Equivalence, structure, gate-level simulation | pass | pass, pass, 24 of 24 | final-1 | c6fdd61 |
-| Routing | no open, Metal5 at most | 1 open net, 1 Metal5 min-area shape, 134 nets on TopMetal1 | final-1, routing | c6fdd61 |
-| DRC | 0 markers | 1 (M5.d, the same shape); all other rules 0 | final-1, drc (4,414 s) | c6fdd61 |
-| LVS | clean | 12 of 13, the open net | final-1, lvs | c6fdd61 |
-| Slew and capacitance | Liberty limits | 11 pins over at slow (coefficient table A_DIN, 1.335 ns against 0.595) | final-1, electrical | c6fdd61 |
-| Registers behind clock gates | 85% | 94.6% (7,825 of 8,276) | final-1 database, make gated-share | c6fdd61 |
-| Scan shift through all 8 chains | pass | pass, 0 errors | final-1 database, make scan-sim | c6fdd61 |
-| Four-state reset simulation | pass | pass | make xcheck | c6fdd61 |
-| Utilisation at the start of placement | 54% | 54% (floorplan check) | route-3 placement | f33c057 |
+| Samples and bins per cycle (sustained workload) | 1.0 | 1.0 and 1.0 | final-3, bench | d7d29d7 |
+| Testbench runs passing | 12 of 12 | 12 of 12 | final-3, bench | d7d29d7 |
+| Mutants caught, all modules and control | 85% and 70% | 90.0% and 90.0% | final-3, mutants | d7d29d7 |
+| Line and branch coverage | 90% | 98.8% and 98.4% | final-3, coverage | d7d29d7 |
+| Synthesised cells (logic, without ABC buffers) | 1.5 x plan | 59,892 logic, 67,854 synthesised; size passes | final-3, size | d7d29d7 |
+| Outline | 2,097.90 x 1,398.60 um | 2,097.90 x 1,398.60 um (goals pass) | final-3, goals | d7d29d7 |
+| Setup WNS, slow, func | 0 | +0.149 ns | final-3, slack | d7d29d7 |
+| Hold WNS, fast, func and shift | 0 | +0.095 ns | final-3, slack | d7d29d7 |
+| Clock slew at typical, port skew | 150 ps, 1.2 ns | 123.9 ps, 0.138 ns; clocks passes | final-3, clocks | d7d29d7 |
+| clk_smp insertion and skew, slow | 2.7 / 0.5 ns | 2.553 / 0.451 ns | final-3 database, trunk report | d7d29d7 |
+| clk_smp insertion and skew, fast | 2.7 / 0.5 ns | 1.178 / 0.270 ns | final-3 database, trunk report | d7d29d7 |
+| Regional enable slack, slow and fast | positive | 3.918 ns setup, 0.601 ns hold at least | final-3 database, trunk report | d7d29d7 |
+| Static IR drop | 3% | 0.15% (1.86 mV) | final-3, ir | d7d29d7 |
+| Power on the workload | report | 93.2 mW (clock 39.7 mW) | final-3, power | d7d29d7 |
+| RTL match, equivalence, gate-level simulation | pass | 7 of 7, pass, 24 of 24 | final-3 | d7d29d7 |
+| Routing | no open, Metal5 at most | 0 router violations, 2,694,303 um, none on TopMetal1 | final-3, routing | d7d29d7 |
+| LVS | clean | 13 of 13 | final-3, lvs | d7d29d7 |
+| DRC | 0 markers | 0 (main decks, 688 s; extra decks not run by a release) | release-1, drc | 862c091 |
+| Slew, capacitance and fanout | Liberty limits, fanout 8 | all pins within; electrical passes | final-3, electrical | d7d29d7 |
+| Registers behind clock gates | 85% | 94.6% (7,825 of 8,276) | release-1, make gated-share | 862c091 |
+| Scan shift through all 8 chains | pass | pass, 0 errors, 2,086 cycles | release-1, make scan-sim | 862c091 |
+| Four-state reset simulation | pass | pass | release-1, make xcheck | 862c091 |
+| Utilisation at the start of placement | 54% | 53.91% (floorplan check) | route-4 placement | ce0856f |
 
-Worst paths of final-1: setup, func, slow, +0.117 ns; hold, shift, fast,
-+0.080 ns (the slack check's reports in build/signoff/sbs/timing).
+The worst paths of final-3 are these (the slack check's reports):
+
+| Check | Corner | Slack | From | To |
+|---|---|---|---|---|
+| setup, func | slow | +0.149 ns | u_xspec.valid_1 | u_xspec.re_low_1[23] |
+| hold, func and shift | fast | +0.095 ns | spec_im[14] (port register) | u_fft.delay2_im[369] (scan input) |
 
 ## Status
 
@@ -69,29 +73,82 @@ Closed:
 * Bit-exact Python model of the data path and loop, with its tests (model/).
 * Full-size RTL of every unit and all seven macros behind wrappers (rtl/).
 * Self-checking testbench of 12 runs with the project's own SRAM models,
-  which lose the tables on every clk_smp reset (DR-21); survivors 6 killed,
-  20, 21 and 26 shown to change no output (design review, section 4).
+  which lose the tables on every clk_smp reset (DR-21). Mutants 93 and 94
+  now have tests; 20, 21, 26, 92 and 100 are argued in the design review to
+  change no output (section 4).
+* Floorplan (route-4): the coefficient table flush north and the stage-1
+  delay flush west below it, so no FFT net crosses a macro and signals stay
+  on Metal2 to Metal5.
 * Timing in both modes at every corner, clock structure, port skew, trunk
-  skew and insertion, IR drop, RTL matching and equivalence on final-1.
+  skew and insertion, slew and capacitance, IR drop, routing and LVS, RTL
+  matching and equivalence (final-3).
+* Two ECO rounds on sign-off's extraction, the second balancing the clk_smp
+  branches (runs/closure.rst, sections 9 to 11).
 * Own checks, each seen to fail on a bad input (`make negative`,
-  runs/negative_checks.rst).
-* Hand-off views (`make handoff`): GDS, LEF abstract, Liberty per corner,
-  netlists, SPEF, stand-alone SDC and the trunk report.
+  runs/negative_checks.rst); the floorplan check now compares each macro
+  with the plan.
+* Hand-off views (`make handoff`, also run by `make signoff`): GDS, LEF
+  abstract, Liberty per corner, netlists, SPEF, stand-alone SDC and the trunk
+  report.
 
-Open (each with its figure in signoff/pending):
+Open and known weaknesses:
 
-* One clock net (clk_trunk_tracking_0) open after the ECO's reroute, which
-  also fails LVS, parasitics and one DRC marker on the same shape.
-* 134 nets on TopMetal1. Route-3 allowed it so that nets cross the
-  coefficient table; the locked limit keeps signals to Metal5, so the cells on
-  both sides of that SRAM must be placed apart instead.
-* Slew and capacitance at the coefficient table's pins, driven from across
-  the table.
-* runs/signoff.csv has not been written (`signoff run --record`).
-* The floorplan check does not compare macro positions with the plan.
-* Control survivors 92, 93, 94 and 100 of the mutant run.
+* The kit's extra DRC decks were not run on the released database. On
+  route-2 they gave 0 markers (4,886 s), and on final-2 0 apart from the
+  shapes of its open trunk nets (extra0 and extra4 not finished there).
+* Static IR drop is computed with each rail fed over its TopMetal1 pins, not
+  only at the chip's TopMetal2 crossings (doc/integration.rst, section 9).
+* No keep-out or halo for the four instances is defined.
+* The placer splits u_xspec and u_estimator, each into two areas (picture
+  above), which leaves long nets from the cross-spectrum channel. The ECO
+  repairs them (route-4 read -1.74 ns before it); placement regions were not
+  tried.
+* The ECO places a clock buffer at the east end of an SRAM, also where the
+  SRAM is flush with the east core edge (reorder bank 1, gain table); the
+  legaliser then moves it. Those nets passed the clock slew limit.
 * The size is about twice the first estimate of 33,000 cells: about 67,000
   synthesised cells at TAPS = 6 (runs/synth_taps.rst gives the units).
+
+## Release 1.0
+
+Release 1.0 is the database that `make signoff` builds from commit 862c091
+(flow of commit d7d29d7): synthesis, floorplan and placement, the clock
+trunk and leaf trees, routing, two ECO rounds on sign-off's extraction
+(variants base_eco and base_eco2), then `signoff run signoff/sbs.toml
+--release` on base_eco2, the trunk report, scan shift, gated share,
+four-state simulation and `make handoff`. The run ended in SIGNOFF PASS with
+an empty pending list. The main figures stand in runs/signoff.csv, written by
+a run of every check but drc with `--record` on the same database (final-3).
+Not signed off by this run are the kit's extra DRC decks, which a release
+leaves out at this size.
+
+The hand-off views are built into build/handoff by `make handoff` (also part
+of `make signoff`): GDS, LEF abstract, Liberty at slow, typical and fast in
+func mode, netlists with and without supply pins, SPEF per corner,
+stand-alone SDC for func and shift, and the trunk report. doc/integration.rst
+gives their figures for the chip.
+
+## Size
+
+The first plan counted about 33,000 cells. Synthesis of the frozen RTL at
+TAPS = 6 gives 67,854 cells (59,892 without ABC's buffers), which the size
+check passes, and 76,205 placed instances on the final database.
+The units of the final synthesis are listed below (runs/synth_taps.rst has
+the derivation).
+
+| Unit | Cells | Registers |
+|---|---|---|
+| u_fft | 33,655 | 4,664 |
+| u_combiner | 10,820 | 816 |
+| u_xspec | 7,075 | 521 |
+| u_estimator | 6,477 | 641 |
+| u_fir | 5,664 | 559 |
+| u_regs | 1,165 | 189 |
+| u_reorder | 823 | 259 |
+| u_ingress | 609 | 251 |
+| u_ring | 546 | 112 |
+| u_pair | 506 | 115 |
+| u_power | 428 | 75 |
 
 ## RTL freeze
 
@@ -135,10 +192,10 @@ Other targets:
 | `make place` | floorplan, grid, scan replacement and stitching, placement, checks |
 | `make cts` | the planned trunk, leaf trees, balancing and repair |
 | `make route`, `make finish` | global and detailed routing with antenna repair, fill, final report, GDS |
-| `make eco` | sign-off's extraction of the routed database, then the timing ECO on it, written as its own variant |
+| `make eco` | sign-off's extraction of the routed database and two ECO rounds on it (base_eco, base_eco2) |
 | `make handoff` | hand-off views of the final database into build/handoff |
 | `make negative` | each own check run on a bad input, which it must fail |
-| `make signoff` | every stage that changed, then `signoff run` and the project's own scripts |
+| `make signoff` | every stage that changed, then `signoff run` on base_eco2, the project's own scripts and the hand-off views; `SIGNOFF_FLAGS=--release` or `--record` is passed on |
 | `make trunk-report` | insertion, skew and enable slack per region at both corners |
 | `make scan-sim` | shift through every scan chain of the stitched netlist |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
