@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
        SBS_NETLIST=$(NETLIST) SBS_FLOORPLAN=$(FLOORPLAN)
 
-.PHONY: synth floorplan place check-floorplan check-grid gated-share cts trunk-report route finish base-parasitics eco signoff clean-flow scan-sim xcheck
+.PHONY: power-sources synth floorplan place check-floorplan check-grid gated-share cts trunk-report route finish base-parasitics eco signoff clean-flow scan-sim xcheck
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -51,6 +51,12 @@ place: $(RESULTS)/3_place.odb check-floorplan check-grid gated-share
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
+
+# Feed points of the IR-drop analysis at the chip's TopMetal2 crossings, from
+# the TopMetal1 supply pins of the floorplan (committed as
+# signoff/power_sources.toml)
+power-sources: $(RESULTS)/2_floorplan.odb
+	openroad -python -exit -no_splash $(ROOT)/flow/power_sources.py $< $(ROOT)/signoff/power_sources.toml
 
 check-grid:
 	SBS_ODB=$(RESULTS)/3_place.odb openroad -exit -no_splash $(ROOT)/flow/check_grid.tcl

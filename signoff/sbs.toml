@@ -1,7 +1,9 @@
 # ============================================================================
 # sbs.toml  sign-off configuration of the sbs level
 # ============================================================================
-include = "signoff/sbs.limits.toml"
+# The locked limits, and the IR-drop feed points at the chip's TopMetal2
+# crossings (written by flow/power_sources.py, make power-sources)
+include = ["signoff/sbs.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 8
 
