@@ -87,6 +87,16 @@ case now prints ``FAIL  u_combiner.u_gain.u_macro at (1670.88, 388.90) MX as
 planned (1670.88, 408.90) MX``. The other five cases were not run again on
 that commit.
 
+The LEF check of the hand-off (flow/handoff/lef_abstract.py check) fails an
+input pin without gate area and an output pin without diffusion area. It was
+run on an abstract of the rebuilt routed base (run rebuild-1, variant base)
+written before the antenna step, and failed with ``input pin test_mode has
+no antenna gate area``, ``output pin spec_valid has no antenna diffusion
+area`` and the same line for every other signal pin. After the antenna step
+the same abstract failed only on the supply pins, since that run gave it the
+netlist without supply ports; with the netlist that carries them, as
+``make handoff`` gives it, the check passes.
+
 4. Not checked
 ==============
 

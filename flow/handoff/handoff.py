@@ -239,9 +239,14 @@ def main():
     lef = os.path.join(out, "sbs_top.lef")
     tasks.append(Task("lef_clear", [sys.executable, os.path.join(HERE, "lef_abstract.py"), "clear", lef,
                                     "--tech-lef", tech_lef], needs=["abstract"]))
+    antenna = os.path.join(out, "checks", "antenna.json")
+    tasks.append(Task("antenna", ["openroad", "-python", "-no_splash", "-exit",
+                                  os.path.join(HERE, "antenna.py"), odb, antenna]))
+    tasks.append(Task("lef_antenna", [sys.executable, os.path.join(HERE, "lef_abstract.py"), "antenna", lef,
+                                      "--antenna", antenna], needs=["lef_clear", "antenna"]))
     tasks.append(Task("lef_check", [sys.executable, os.path.join(HERE, "lef_abstract.py"), "check", lef,
                                     "--tech-lef", tech_lef, "--netlist", os.path.join(out, "sbs_top.pg.v")],
-                      needs=["lef_clear"], judge=judge_marker("LEF")))
+                      needs=["lef_antenna"], judge=judge_marker("LEF")))
     tasks.append(Task("pin_table", ["openroad", "-python", "-no_splash", "-exit",
                                     os.path.join(HERE, "pin_table.py"), odb,
                                     os.path.join(out, "pin_table.rst"),
@@ -293,7 +298,8 @@ def main():
         if os.path.exists(log_path(out, source)):
             shutil.copyfile(log_path(out, source), os.path.join(out, "checks", target))
     manifest.append("netlists  write_verilog of the database, fill cells left out")
-    manifest.append("lef       write_abstract_lef -bloat_occupied_layers, pins cleared by lef_abstract.py")
+    manifest.append("lef       write_abstract_lef -bloat_occupied_layers, pins cleared by lef_abstract.py,"
+                    " antenna areas from antenna.py")
     manifest.append("lib       write_timing_model, one corner a session, func mode")
     manifest.append("sdc       flow/handoff/sdc.tcl from constraints/func.sdc and shift.sdc")
     open(os.path.join(out, "manifest.txt"), "w").write("\n".join(manifest) + "\n")

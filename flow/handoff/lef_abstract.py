@@ -1,7 +1,8 @@
 # ============================================================================
-# lef_abstract.py  Pin clearance and layer check of the LEF abstract
+# lef_abstract.py  Pin clearance, antenna data and check of the LEF abstract
 # ============================================================================
 import argparse
+import json
 import re
 import sys
 
@@ -53,6 +54,9 @@ def read_macro(path):
             pin["direction"] = words[1]
         elif words[0] == "USE" and pin is not None:
             pin["use"] = words[1]
+        elif words[0].startswith("ANTENNA") and words[0] != "ANTENNAMODEL" and pin is not None:
+            antenna = pin.setdefault("antenna", {})
+            antenna[words[0]] = antenna.get(words[0], 0.0) + float(words[1])
         elif words[0] == "LAYER":
             layer = words[1]
         elif words[0] == "RECT" and layer:
@@ -136,6 +140,39 @@ def clear(lef, tech_lef):
 
 
 # ----------------------------------------------------------------------------
+# Antenna data
+# ----------------------------------------------------------------------------
+def antenna(lef, data):
+    """Writes the gate, diffusion and wire areas that antenna.py found on each
+    signal pin's net into the pin's statement, ahead of its PORT, on the
+    pin's own layer, so that the chip's antenna check counts them."""
+    pins = json.load(open(data))["pins"]
+    macro = read_macro(lef)
+    text = open(lef).read()
+    written = 0
+    for name, pin in macro["pins"].items():
+        if pin["use"] != "SIGNAL":
+            continue
+        if name not in pins:
+            sys.exit("lef_abstract.py: no antenna data for pin %s" % name)
+        record = pins[name]
+        layer = sorted(pin["shapes"])[0]
+        lines = ["    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;\n" % (area, metal)
+                 for metal, area in sorted(record["metal"].items()) if area > 0]
+        if record["diff"] > 0:
+            lines.append("    ANTENNADIFFAREA %.4f LAYER %s ;\n" % (record["diff"], layer))
+        if record["gate"] > 0:
+            lines.append("    ANTENNAMODEL OXIDE1 ;\n")
+            lines.append("    ANTENNAGATEAREA %.4f LAYER %s ;\n" % (record["gate"], layer))
+        start = text.index("  PIN %s\n" % name)
+        port = text.index("    PORT\n", start)
+        text = text[:port] + "".join(lines) + text[port:]
+        written += 1
+    open(lef, "w").write(text)
+    print("antenna data written on %d signal pins" % written)
+
+
+# ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
 def netlist_ports(netlist):
@@ -183,6 +220,13 @@ def check(lef, netlist, tech_lef):
             if {layer for layer, box in boxes} != {SUPPLY_LAYER}:
                 failures.append("supply pin %s is not on %s alone" % (name, SUPPLY_LAYER))
             continue
+        # The chip's antenna check needs the gates behind each input and the
+        # driver behind each output
+        data = pin.get("antenna", {})
+        if pin["direction"] == "INPUT" and data.get("ANTENNAGATEAREA", 0.0) <= 0:
+            failures.append("input pin %s has no antenna gate area" % name)
+        if pin["direction"] == "OUTPUT" and data.get("ANTENNADIFFAREA", 0.0) <= 0:
+            failures.append("output pin %s has no antenna diffusion area" % name)
         for layer, box in boxes:
             if layer not in SIGNAL_LAYERS:
                 failures.append("pin %s is on %s" % (name, layer))
@@ -222,13 +266,17 @@ def check(lef, netlist, tech_lef):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=["clear", "check"])
+    parser.add_argument("action", choices=["clear", "antenna", "check"])
     parser.add_argument("lef")
     parser.add_argument("--tech-lef")
     parser.add_argument("--netlist")
+    parser.add_argument("--antenna", help="antenna.py's JSON")
     args = parser.parse_args()
     if args.action == "clear":
         clear(args.lef, args.tech_lef)
+        return 0
+    if args.action == "antenna":
+        antenna(args.lef, args.antenna)
         return 0
     return check(args.lef, args.netlist, args.tech_lef)
 
