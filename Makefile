@@ -54,7 +54,8 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
 
 # Feed points of the IR-drop analysis at the chip's TopMetal2 crossings, from
 # the TopMetal1 supply pins of the floorplan (committed as
-# signoff/power_sources.toml)
+# signoff/power_sources.toml). make signoff writes them again from the final
+# database into build/signoff, and sign-off's rebuilt check compares the two.
 power-sources: $(RESULTS)/2_floorplan.odb
 	openroad -python -exit -no_splash $(ROOT)/flow/power_sources.py $< $(ROOT)/signoff/power_sources.toml
 
@@ -179,6 +180,7 @@ FINAL_ODB    = $(ECO2_RESULTS)/6_final.odb
 
 signoff: eco
 	mkdir -p $(SPEF_LINKS)
+	openroad -python -exit -no_splash $(ROOT)/flow/power_sources.py $(FINAL_ODB) $(BUILD)/signoff/power_sources.toml
 	status=0; \
 	signoff run $(ROOT)/signoff/sbs.toml -D variant=$(ECO2_VARIANT) -j $(or $(SIGNOFF_CORES),8) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	ln -sf $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SPEF_LINKS)/slow.spef; \

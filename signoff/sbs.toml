@@ -17,6 +17,12 @@ synth = "build/synth/sbs_top.v"
 odb   = "build/flow/results/ihp-sg13g2/sbs_top/$variant/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/sbs_top/$variant/6_final.gds"
 
+# The committed feed points of the IR-drop analysis must be those of the final
+# database (make signoff writes them again before the run)
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built     = "build/signoff/power_sources.toml"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
