@@ -14,8 +14,10 @@ supplies out on TopMetal1 and leaves TopMetal2 to the chip. Its function,
 registers and port protocols are specified in
 marseille-sbs Block Specification and marseille-sbs Interface. Figures marked
 with a run are measured on that run's routed database. The block is delivered
-from run final-3 (commit d7d29d7), and its figures are those of that run
-unless another run is named.
+from the database of the flow of commit d7d29d7, built as run final-3 and
+built again from an empty build folder as run final-4 (commit 545cda1),
+which repeated every recorded figure of final-3. Its figures are those of
+final-3 unless another run is named.
 
 ========
 1. Views
@@ -314,9 +316,10 @@ feed point along its strap by less than one pitch; that case was not run.
 The block holds its static drop to 3% of the supply per rail (36 mV at
 1.20 V), measured from the feed points. The drop of the chip's grid up to the
 feed points adds to it, so the chip's own grid may use its total limit less
-these 3%. Sign-off measured 1.86 mV (0.15%) on VDD and 1.57 mV (0.13%) on VSS
-on run final-3, with each rail fed over its 84 TopMetal1 pin shapes rather
-than at the crossings alone.
+these 3%. Sign-off measured 1.89 mV (0.16%) on VDD and 1.57 mV (0.13%) on VSS
+on run final-4, with each rail fed only at its 504 crossings. Fed over all
+its TopMetal1 pin shapes, as on run final-3, the drops were 1.86 mV and
+1.57 mV.
 
 ============
 5. Placement
@@ -499,17 +502,18 @@ chains in 2,086 cycles with 0 errors.
 
 The clock skew, shift hold, clk_scan buffer and clk_ring fanout items of run
 route-1 are closed on run final-3, on which sign-off passes its slack, clock
-and electrical checks, and release-1 gives SIGNOFF PASS. The following items
-stand open:
+and electrical checks. The whole run final-4 gives SIGNOFF PASS with the
+kit's extra DRC decks (0 markers) and the drop fed at the TopMetal2
+crossings; release-2 is the release run on the same database. The following
+items stand open:
 
-* The static drop with feed points only at the TopMetal2 crossings has not
-  been computed. Sign-off feeds each rail over its TopMetal1 pin shapes
-  (section 4).
+* The drop with the chip's TopMetal2 straps at another offset than that of
+  section 4 has not been computed.
 * The placement halo of section 5.1 was set from the pin pitches and the row
   margins; no chip-level run has tried it.
 * The orientation of each of the four instances is for the chip floorplan to
   decide.
-* The kit's extra DRC decks were not run on the released database, since the
-  release run leaves them out above 10,000 cells. They gave 0 markers on
-  route-2 and, apart from three shapes of the open trunk nets since fixed,
-  on final-2 (extra0 and extra4 not finished there).
+* The kit's density rules were not run: the block has no metal fill, which
+  is left to the chip.
+* The wire areas of the abstract's antenna data count bends twice and leave
+  vias out (section 1).

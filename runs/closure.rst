@@ -299,15 +299,75 @@ four-state simulation       pass
 hand-off views              21 of 21 tasks
 ==========================  ===============================================
 
-13. Not checked
+13. Rebuild, whole run with the extra decks, release-2
+-------------------------------------------------------
+
+The build machine was replaced, so every result was built again from the
+committed files in an empty build folder. ``make eco`` on commit 081099b
+(run rebuild-1, 8 threads) took synthesis to the second ECO round in 71
+minutes: 67,861 synthesised cells with the seven macros, utilisation 53.91%
+at the start of placement (``make check-floorplan``), global routing with no
+overflow, detailed routing with 0 violations. The first ECO round read
+-1.74 ns setup and -0.18 ns hold on the routed base, added 176 hold buffers
+and sized the same 37 SRAM input buffers as on route-4.
+
+Commit 01d3e9f feeds the static drop analysis only at the crossings of the
+chip's TopMetal2 straps with the block's TopMetal1 straps (504 points a
+rail, flow/power_sources.py, integration notes section 4), where it had fed
+each rail over all its TopMetal1 pin shapes. Commit 545cda1 adds antenna
+data to the hand-off abstract.
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit 545cda1 (run final-4) ended
+in SIGNOFF PASS, 29 checks passed, with frozen, rebuilt, levels, faults and
+record not applicable. Every figure that it recorded equals final-3's, so
+runs/signoff.csv did not change; setup +0.149 ns and hold +0.095 ns again.
+The drop fed at the crossings is 1.89 mV (0.158%) on VDD and 1.57 mV on VSS,
+against 1.86 mV and 1.57 mV fed over the pins (final-3). drc ran the kit's
+main and extra decks, 862 rules, in 4,462 s and found 0 markers:
+
+==========  ===========  =======
+deck        seconds      markers
+==========  ===========  =======
+front       319          0
+back        293          0
+wells       246          0
+extra0      4,159        0
+extra1      610          0
+extra2      669          0
+extra3      680          0
+extra4      4,106        0
+extra5      364          0
+==========  ===========  =======
+
+The seconds are from each deck's command file to its marker database in
+build/signoff/sbs/drc, with up to four decks at a time on 15 cores. The
+density rules did not run ([decks] density is not set): the block has no
+metal fill, which is left to the chip.
+
+The project's own scripts in the same target gave the figures of release-1:
+trunk report 2.553/0.451 ns slow and 1.178/0.270 ns fast, enable slack at
+least 3.918 ns setup and 0.601 ns hold, scan shift through 8 chains of 1,034
+or 1,035 in 2,086 cycles with 0 errors, gated share 94.6%, four-state
+simulation passed, and the hand-off views 23 of 23 tasks.
+
+Commit ecd1c80 lets sign-off compare the committed feed points with those
+written again from the final database (``[[rebuilt]]``). ``signoff run
+signoff/sbs.toml --release`` on that commit (run release-2) ended in SIGNOFF
+PASS, 31 checks passed with frozen, levels and faults not applicable: the
+rebuilt check found the committed feed points equal to those of the final
+database, and the record check found every figure within its bar of
+runs/signoff.csv. As a release of over 10,000 cells it ran the main decks
+alone (590 rules, 658 s, 0 markers).
+
+14. Not checked
 ---------------
 
-* The kit's extra DRC decks did not run on the released database. They gave
-  0 markers on route-2, and on final-2 the only markers (M4.d and M5.d) were
-  on its open trunk nets; extra0 and extra4 were stopped there.
+* The kit's density rules, since the block has no fill.
 * The clock buffers that the first ECO round places at an SRAM's east end
   land outside the core where the SRAM is flush with the east edge (reorder
   bank 1, gain table), and the legaliser moves them. The clock slew check
   passes on those nets.
 * u_xspec and u_estimator are each placed in two areas. No placement region
   was tried.
+* The drop with the chip's TopMetal2 straps at another offset than the one
+  of the integration notes was not computed.

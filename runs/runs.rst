@@ -29,6 +29,9 @@ route-4     ce0856f       GDS                 -1.74   \-      -0.18   0         
 final-2     ce0856f       ECO, whole run      +0.147  0       +0.003  \-        3    \-          closure.rst
 final-3     d7d29d7       two ECOs, --record  +0.149  0       +0.095  \-        0    1,196,844   closure.rst
 release-1   862c091       whole, --release    +0.149  0       +0.095  \-        0    1,196,844   closure.rst
+rebuild-1   081099b       two ECOs, GDS       -1.74   \-      -0.18   0         0    \-          closure.rst
+final-4     545cda1       whole, --record     +0.149  0       +0.095  \-        0    1,196,844   closure.rst
+release-2   ecd1c80       whole, --release    +0.149  0       +0.095  \-        0    1,196,844   closure.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
@@ -51,3 +54,11 @@ final-3 ran every check but drc with --record on the second ECO round; its
 area is sign-off's cell area.
 release-1 is ``make signoff SIGNOFF_FLAGS=--release`` on the final-3 database:
 SIGNOFF PASS, with the kit's extra DRC decks left out by the release.
+
+rebuild-1 is ``make eco`` on a new build machine, from an empty build folder,
+with the flow of d7d29d7; its slack is the first ECO round's reading of the
+routed base on sign-off's extraction, before repair, and equals route-4's.
+final-4 is ``make signoff SIGNOFF_FLAGS=--record`` on rebuild-1's final
+database: every check, the kit's extra DRC decks among them, SIGNOFF PASS;
+it rewrote runs/signoff.csv with the same figures as final-3. release-2 is
+``signoff run signoff/sbs.toml --release`` on the same database.

@@ -18,47 +18,50 @@ pair light green, combiner dark green, cross-spectrum orange, estimator red,
 control grey. The coefficient table lies flush north over u_fir, and the FFT
 stage-1 delay flush west below it.
 
-**Release 1.0 is signed off.** `make signoff SIGNOFF_FLAGS=--release` on
-commit 862c091 (run release-1, final database of commit d7d29d7) ended in
-SIGNOFF PASS with 30 checks passed and none open, and the project's own
-scripts and the hand-off views passed with it. The release run leaves the
-kit's extra DRC decks out above 10,000 cells, so they were not run on this
-database (see Open below).
+**Release 1.0 is signed off.** `signoff run signoff/sbs.toml --release` on
+commit ecd1c80 (run release-2) ended in SIGNOFF PASS with 31 checks passed
+(rebuilt and record among them) and none open. The whole run `make signoff
+SIGNOFF_FLAGS=--record` on commit 545cda1 (run final-4), on a build from an
+empty build folder, ended in SIGNOFF PASS with 29 checks passed, the kit's
+extra DRC decks included (0 markers), and the project's own scripts and the
+hand-off views passed with it. Both read the final database that the flow of
+commit d7d29d7 builds (variant base_eco2).
 
 ## Targets and results
 
-Each figure names the run that made it; runs/ holds the records. final-3 is
-the sign-off run with `--record` on the final database (every check but drc,
-28 passed, runs/signoff.csv), and release-1 the whole run with `--release` on
-the same database.
+Each figure names the run that made it; runs/ holds the records. final-4 is
+the whole sign-off run with `--record` on the final database (every check,
+the extra DRC decks too); it repeated every recorded figure of final-3, the
+run of commit d7d29d7 on the previous build machine (runs/signoff.csv is
+unchanged). release-2 is the run with `--release` on the same database.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Samples and bins per cycle (sustained workload) | 1.0 | 1.0 and 1.0 | final-3, bench | d7d29d7 |
-| Testbench runs passing | 12 of 12 | 12 of 12 | final-3, bench | d7d29d7 |
-| Mutants caught, all modules and control | 85% and 70% | 90.0% and 90.0% | final-3, mutants | d7d29d7 |
-| Line and branch coverage | 90% | 98.8% and 98.4% | final-3, coverage | d7d29d7 |
-| Synthesised cells (logic, without ABC buffers) | 1.5 x plan | 59,892 logic, 67,854 synthesised; size passes | final-3, size | d7d29d7 |
-| Outline | 2,097.90 x 1,398.60 um | 2,097.90 x 1,398.60 um (goals pass) | final-3, goals | d7d29d7 |
-| Setup WNS, slow, func | 0 | +0.149 ns | final-3, slack | d7d29d7 |
-| Hold WNS, fast, func and shift | 0 | +0.095 ns | final-3, slack | d7d29d7 |
-| Clock slew at typical, port skew | 150 ps, 1.2 ns | 123.9 ps, 0.138 ns; clocks passes | final-3, clocks | d7d29d7 |
-| clk_smp insertion and skew, slow | 2.7 / 0.5 ns | 2.553 / 0.451 ns | final-3 database, trunk report | d7d29d7 |
-| clk_smp insertion and skew, fast | 2.7 / 0.5 ns | 1.178 / 0.270 ns | final-3 database, trunk report | d7d29d7 |
-| Regional enable slack, slow and fast | positive | 3.918 ns setup, 0.601 ns hold at least | final-3 database, trunk report | d7d29d7 |
-| Static IR drop | 3% | 0.15% (1.86 mV) | final-3, ir | d7d29d7 |
-| Power on the workload | report | 93.2 mW (clock 39.7 mW) | final-3, power | d7d29d7 |
-| RTL match, equivalence, gate-level simulation | pass | 7 of 7, pass, 24 of 24 | final-3 | d7d29d7 |
-| Routing | no open, Metal5 at most | 0 router violations, 2,694,303 um, none on TopMetal1 | final-3, routing | d7d29d7 |
-| LVS | clean | 13 of 13 | final-3, lvs | d7d29d7 |
-| DRC | 0 markers | 0 (main decks, 688 s; extra decks not run by a release) | release-1, drc | 862c091 |
-| Slew, capacitance and fanout | Liberty limits, fanout 8 | all pins within; electrical passes | final-3, electrical | d7d29d7 |
-| Registers behind clock gates | 85% | 94.6% (7,825 of 8,276) | release-1, make gated-share | 862c091 |
-| Scan shift through all 8 chains | pass | pass, 0 errors, 2,086 cycles | release-1, make scan-sim | 862c091 |
-| Four-state reset simulation | pass | pass | release-1, make xcheck | 862c091 |
-| Utilisation at the start of placement | 54% | 53.91% (floorplan check) | route-4 placement | ce0856f |
+| Samples and bins per cycle (sustained workload) | 1.0 | 1.0 and 1.0 | final-4, bench | 545cda1 |
+| Testbench runs passing | 12 of 12 | 12 of 12 | final-4, bench | 545cda1 |
+| Mutants caught, all modules and control | 85% and 70% | 90.0% and 90.0% | final-4, mutants | 545cda1 |
+| Line and branch coverage | 90% | 98.8% and 98.4% | final-4, coverage | 545cda1 |
+| Synthesised cells (logic, without ABC buffers) | 1.5 x plan | 59,892 logic, 67,854 synthesised; size passes | final-4, size | 545cda1 |
+| Outline | 2,097.90 x 1,398.60 um | 2,097.90 x 1,398.60 um (goals pass) | final-4, goals | 545cda1 |
+| Setup WNS, slow, func | 0 | +0.149 ns | final-4, slack | 545cda1 |
+| Hold WNS, fast, func and shift | 0 | +0.095 ns | final-4, slack | 545cda1 |
+| Clock slew at typical, port skew | 150 ps, 1.2 ns | 123.9 ps, 0.138 ns; clocks passes | final-4, clocks | 545cda1 |
+| clk_smp insertion and skew, slow | 2.7 / 0.5 ns | 2.553 / 0.451 ns | final-4, make signoff trunk report | 545cda1 |
+| clk_smp insertion and skew, fast | 2.7 / 0.5 ns | 1.178 / 0.270 ns | final-4, make signoff trunk report | 545cda1 |
+| Regional enable slack, slow and fast | positive | 3.918 ns setup, 0.601 ns hold at least | final-4, make signoff trunk report | 545cda1 |
+| Static IR drop, fed at the chip's TopMetal2 crossings | 3% | 0.158% (1.89 mV) | final-4, ir | 545cda1 |
+| Power on the workload | report | 93.2 mW (clock 39.7 mW) | final-4, power | 545cda1 |
+| RTL match, equivalence, gate-level simulation | pass | 7 of 7, pass, 24 of 24 | final-4 | 545cda1 |
+| Routing | no open, Metal5 at most | 0 router violations, 2,694,303 um, none on TopMetal1 | final-4, routing | 545cda1 |
+| LVS | clean | 13 of 13 | final-4, lvs | 545cda1 |
+| DRC, main and extra decks | 0 markers | 0 (862 rules, 4,462 s) | final-4, drc | 545cda1 |
+| Slew, capacitance and fanout | Liberty limits, fanout 8 | all pins within; electrical passes | final-4, electrical | 545cda1 |
+| Registers behind clock gates | 85% | 94.6% (7,825 of 8,276) | final-4, make gated-share | 545cda1 |
+| Scan shift through all 8 chains | pass | pass, 0 errors, 2,086 cycles | final-4, make scan-sim | 545cda1 |
+| Four-state reset simulation | pass | pass | final-4, make xcheck | 545cda1 |
+| Utilisation at the start of placement | 54% | 53.91% (floorplan check) | rebuild-1 placement | 081099b |
 
-The worst paths of final-3 are these (the slack check's reports):
+The worst paths of final-4 are these (the slack check's reports):
 
 | Check | Corner | Slack | From | To |
 |---|---|---|---|---|
@@ -80,25 +83,32 @@ Closed:
   delay flush west below it, so no FFT net crosses a macro and signals stay
   on Metal2 to Metal5.
 * Timing in both modes at every corner, clock structure, port skew, trunk
-  skew and insertion, slew and capacitance, IR drop, routing and LVS, RTL
-  matching and equivalence (final-3).
+  skew and insertion, slew and capacitance, IR drop fed at the chip's
+  TopMetal2 crossings, routing, LVS, DRC with the kit's main and extra decks,
+  RTL matching and equivalence (final-4).
 * Two ECO rounds on sign-off's extraction, the second balancing the clk_smp
-  branches (runs/closure.rst, sections 9 to 11).
+  branches (runs/closure.rst, sections 9 to 11); the whole build repeated
+  exactly from an empty build folder on a new machine (rebuild-1, final-4,
+  section 13).
 * Own checks, each seen to fail on a bad input (`make negative`,
   runs/negative_checks.rst); the floorplan check now compares each macro
   with the plan.
 * Hand-off views (`make handoff`, also run by `make signoff`): GDS, LEF
-  abstract, Liberty per corner, netlists, SPEF, stand-alone SDC and the trunk
-  report.
+  abstract with antenna data on every signal pin, Liberty per corner,
+  netlists, SPEF, stand-alone SDC and the trunk report.
 
 Open and known weaknesses:
 
-* The kit's extra DRC decks were not run on the released database. On
-  route-2 they gave 0 markers (4,886 s), and on final-2 0 apart from the
-  shapes of its open trunk nets (extra0 and extra4 not finished there).
-* Static IR drop is computed with each rail fed over its TopMetal1 pins, not
-  only at the chip's TopMetal2 crossings (doc/integration.rst, section 9).
-* No keep-out or halo for the four instances is defined.
+* The release run leaves the kit's extra DRC decks out above 10,000 cells;
+  they ran in the whole run final-4 on the same database (0 markers). The
+  density rules did not run: the block has no metal fill, which is left to
+  the chip.
+* The static drop assumes the chip's TopMetal2 straps at the offset given in
+  doc/integration.rst, section 4; another offset was not computed.
+* The placement halo of 10 um for the chip (doc/integration.rst, section
+  5.1) was set from the pin pitches and row margins; no chip-level run has
+  tried it.
+* The abstract's wire areas per pin count bends twice and leave vias out.
 * The placer splits u_xspec and u_estimator, each into two areas (picture
   above), which leaves long nets from the cross-spectrum channel. The ECO
   repairs them (route-4 read -1.74 ns before it); placement regions were not
@@ -111,21 +121,25 @@ Open and known weaknesses:
 
 ## Release 1.0
 
-Release 1.0 is the database that `make signoff` builds from commit 862c091
-(flow of commit d7d29d7): synthesis, floorplan and placement, the clock
-trunk and leaf trees, routing, two ECO rounds on sign-off's extraction
-(variants base_eco and base_eco2), then `signoff run signoff/sbs.toml
---release` on base_eco2, the trunk report, scan shift, gated share,
-four-state simulation and `make handoff`. The run ended in SIGNOFF PASS with
-an empty pending list. The main figures stand in runs/signoff.csv, written by
-a run of every check but drc with `--record` on the same database (final-3).
-Not signed off by this run are the kit's extra DRC decks, which a release
-leaves out at this size.
+Release 1.0 is the database that `make signoff` builds from commit 545cda1
+(flow of commit d7d29d7): synthesis, floorplan and placement, the clock trunk
+and leaf trees, routing, two ECO rounds on sign-off's extraction (variants
+base_eco and base_eco2), then `signoff run signoff/sbs.toml --record` on
+base_eco2, the trunk report, scan shift, gated share, four-state simulation
+and `make handoff`. That whole run (final-4) ended in SIGNOFF PASS with an
+empty pending list and every own script passing; its drc ran the kit's main
+and extra decks. `signoff run signoff/sbs.toml --release` on commit ecd1c80
+(release-2), on the same database, ended in SIGNOFF PASS with 31 checks passed
+(rebuilt and record among them) and none open. The main figures stand in
+runs/signoff.csv. Not signed off: the kit's density rules, which need the
+chip's fill.
 
 The hand-off views are built into build/handoff by `make handoff` (also part
 of `make signoff`): GDS, LEF abstract, Liberty at slow, typical and fast in
 func mode, netlists with and without supply pins, SPEF per corner,
-stand-alone SDC for func and shift, and the trunk report. doc/integration.rst
+stand-alone SDC for func and shift, and the trunk report. The LEF abstract
+gives each signal pin its gate, diffusion and wire areas for the chip's
+antenna check. doc/integration.rst
 gives their figures for the chip.
 
 ## Size
@@ -194,6 +208,7 @@ Other targets:
 | `make route`, `make finish` | global and detailed routing with antenna repair, fill, final report, GDS |
 | `make eco` | sign-off's extraction of the routed database and two ECO rounds on it (base_eco, base_eco2) |
 | `make handoff` | hand-off views of the final database into build/handoff |
+| `make power-sources` | writes signoff/power_sources.toml, the IR-drop feed points at the chip's TopMetal2 crossings, from the floorplan |
 | `make negative` | each own check run on a bad input, which it must fail |
 | `make signoff` | every stage that changed, then `signoff run` on base_eco2, the project's own scripts and the hand-off views; `SIGNOFF_FLAGS=--release` or `--record` is passed on |
 | `make trunk-report` | insertion, skew and enable slack per region at both corners |
