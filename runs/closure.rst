@@ -359,6 +359,13 @@ database, and the record check found every figure within its bar of
 runs/signoff.csv. As a release of over 10,000 cells it ran the main decks
 alone (590 rules, 658 s, 0 markers).
 
+``make signoff`` on commit 5937817 (run final-5), with the committed
+recipe that writes the feed points into build/signoff before the run, ended
+in SIGNOFF PASS with 31 checks passed (frozen, levels and faults not
+applicable), the extra decks included (drc 4,535 s, 0 markers), and the
+trunk report, scan shift, gated share, four-state simulation and hand-off
+views passed in the same target (make exit 0).
+
 14. Not checked
 ---------------
 

@@ -32,6 +32,7 @@ release-1   862c091       whole, --release    +0.149  0       +0.095  \-        
 rebuild-1   081099b       two ECOs, GDS       -1.74   \-      -0.18   0         0    \-          closure.rst
 final-4     545cda1       whole, --record     +0.149  0       +0.095  \-        0    1,196,844   closure.rst
 release-2   ecd1c80       whole, --release    +0.149  0       +0.095  \-        0    1,196,844   closure.rst
+final-5     5937817       whole run           +0.149  0       +0.095  \-        0    1,196,844   closure.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
@@ -61,4 +62,6 @@ routed base on sign-off's extraction, before repair, and equals route-4's.
 final-4 is ``make signoff SIGNOFF_FLAGS=--record`` on rebuild-1's final
 database: every check, the kit's extra DRC decks among them, SIGNOFF PASS;
 it rewrote runs/signoff.csv with the same figures as final-3. release-2 is
-``signoff run signoff/sbs.toml --release`` on the same database.
+``signoff run signoff/sbs.toml --release`` on the same database. final-5 is
+``make signoff`` on commit 5937817, which writes the feed points again
+before the run: SIGNOFF PASS with every check, rebuilt and record included.

@@ -131,8 +131,10 @@ empty pending list and every own script passing; its drc ran the kit's main
 and extra decks. `signoff run signoff/sbs.toml --release` on commit ecd1c80
 (release-2), on the same database, ended in SIGNOFF PASS with 31 checks passed
 (rebuilt and record among them) and none open. The main figures stand in
-runs/signoff.csv. Not signed off: the kit's density rules, which need the
-chip's fill.
+runs/signoff.csv. `make signoff` on commit 5937817 (final-5) ran every
+check once more with the committed recipe, extra decks, rebuilt and record
+included: SIGNOFF PASS with 31 checks passed, every own script passing. Not
+signed off: the kit's density rules, which need the chip's fill.
 
 The hand-off views are built into build/handoff by `make handoff` (also part
 of `make signoff`): GDS, LEF abstract, Liberty at slow, typical and fast in
