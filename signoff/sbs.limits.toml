@@ -81,3 +81,8 @@ max = 2098.0
 figure = "die_height_um"
 min = 1398.5
 max = 1398.7
+
+# power on the sustained workload at typical, release 1.1 (1.0: 93.2 mW)
+[[goal]]
+figure = "power_mw"
+max = 78.0
