@@ -1,0 +1,188 @@
+.. ============================================================================
+.. power_states.rst  power of sbs_top by operating state, run state-1.0
+.. ============================================================================
+
+==================================================
+Run record: power by operating state (state-1.0)
+==================================================
+
+1. Runs
+=======
+
+sbs_top runs in STANDBY, HOLD, RUN and DRAINING, and in RUN the tracking
+loop can be open or closed (marseille-sbs Block Specification, sections 5,
+6.1 and 7). Sign-off's power check reports one figure for one testbench run,
+and ``signoff run signoff/sbs.toml`` gives it for the workload run. Run
+state-1.0 gives the other states with the same check, on the release 1.0
+database (build/flow/results/ihp-sg13g2/sbs_top/base_eco2/6_final.odb, the
+one final-5 read) at commit ec2997f. Each state is a window of an existing
+testbench run on the final netlist, at the typical corner in func mode.
+
+The two configurations include signoff/sbs.toml and set only the workload
+and the window. Includes nest. sbs.toml itself includes the locked limits
+and the IR feed points, and ``signoff validate`` refuses a variant that sets
+``limits.ir_drop_pct``, ``kit`` or ``power.sources.VDD`` again, which shows
+that both nested files are read. The commands were these::
+
+    signoff run signoff/sbs_loop.toml --only power -j 4 --out build/state/loop
+    signoff run signoff/sbs_standby.toml --only power -j 4 --out build/state/standby
+
+Each run must stay within ``--only power``, because the locked power goal of
+release 1.1 is set for the workload. The loop run took 166 s and the
+STANDBY run 153 s of wall time. The loop run ended as shown below, and the
+STANDBY run ended in the same way (power PASS, SIGNOFF PARTIAL).
+
+.. code-block:: text
+
+    PASS  power        4 of 4 items passed, 164 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: activity is counted from 544200 to 597220 ns of the run's 752056
+    figures: power_mw=146.97
+    SIGNOFF PARTIAL sbs_loop (not signed off): 1 passed; not run: lock, design, ...
+
+In both runs the activity covers 100% of the 236,785 pins and
+power/unannotated.txt is empty. Both periods pass (clk_smp 7.142 ns,
+clk_ring 50 ns).
+
+2. Windows
+==========
+
+The testbench prints no figure that marks a loop phase or a power state, so
+the windows are times in ns. They were taken from a simulation of the RTL
+with the same testbench, run and seed, in a scratch build with a monitor of
+u_power's state and loop phase and of the four enable registers. The netlist
+runs of the power check end at the same times and count the same clk_smp
+edges as the RTL runs (752,056 ns and 105,300 edges for loop_vectors).
+
+2.1 RUN with the loop closed
+----------------------------
+
+The run is ``test=loop_vectors``, whose first part streams the model's loop
+vectors (16,448 slots, INT_FRAMES 8, WAIT_FRAMES 0, THRESHOLD 0x10) with the
+loop closed and compares every output bin with the model. The vectors have
+the level of the workload (RMS 40 against 38 codes). The window is the
+second round of the loop, which integrates frames 29 to 36 into bank 1 and
+loads the delay for frame 58. Its events are listed below.
+
+=========================================  ============
+Event                                      Time (ns)
+=========================================  ============
+window opens                               544,200
+tracking enable rises, INTEGRATE           544,202.5
+FIT                                        560,986.2
+estimator enable rises                     562,486.1
+LOAD                                       594,660.8
+tracking and estimator enables fall        595,396.4
+WAIT                                       595,496.4
+window closes                              597,220
+tracking enable rises for the next round   597,224.8
+=========================================  ============
+
+The window is 53,020 ns (7,424 cycles, 29 frames) and holds INTEGRATE, FIT,
+LOAD and WAIT once each. Samples enter and bins leave in every cycle of it.
+Because the round repeats, its mean is the mean power of RUN with the loop
+closed at these settings. The activity agrees with the table. The tracking
+gate's clock runs 96.6% and the estimator gate's 62.1% of the clk_smp
+cycles, and the front and spectral gates run all of them. Only bank 1 of
+u_xspec is enabled in the window (bank 0 is clocked but never selected),
+because the banks alternate per integration.
+
+2.2 STANDBY
+-----------
+
+The run ``test=ring`` never writes MODE, so the block stays in STANDBY with
+all four regional clocks stopped while the ring carries 40 back-to-back
+packets, then error and cut packets. rst_smp_n is released at 331 ns and
+rst_ring_n at 357 ns. The timeout tests stop clk_smp from 64,024 ns on, so
+the window is 1,000 to 64,000 ns. The activity shows the four gates' clocks
+at 0 and clk_aon at every cycle.
+
+2.3 Workload
+------------
+
+The workload figure of final-5 has no window. Its run spends most of its
+time loading the tables over the ring in HOLD, as listed below.
+
+===========  ========================  =========
+State        Time (us)                 Share
+===========  ========================  =========
+STANDBY      0 to 12.7                 2.4%
+HOLD         12.7 to 484.2             88.3%
+RUN          484.2 to 524.1            7.5%
+DRAINING     524.1 to 529.8            1.1%
+HOLD         529.8 to 533.6            0.7%
+===========  ========================  =========
+
+Samples enter only from 489.2 to 504.2 us. The 93.2 mW is therefore mostly
+the power of HOLD (front and spectral clocks running, no data), and the goal
+of 78.0 mW for release 1.1 judges that figure. RUN with the loop open and
+samples streaming was measured once as a cross-check (state-1.0 stream,
+169 s) with the same check and ``--out build/state/stream``. Its
+configuration, signoff/sbs_stream.toml, differs from the two above only in
+``workload = "test=workload"`` and the window 493,400 to 504,240 ns, in
+which samples enter and bins leave in every cycle.
+
+3. Results
+==========
+
+The figures of each state are listed below in mW, with the split that
+report.json gives. All four runs read the same database (the same file hash
+in each report.json). Leakage is 0.02 mW and pad power 0 in every run.
+
+======================  =================  ======  =====  ==========  =====  =============  ==================
+State                   Run                Total   Clock  Sequential  Macro  Combinational  Window (ns)
+======================  =================  ======  =====  ==========  =====  =============  ==================
+RUN, loop closed        state-1.0 loop     146.97  47.54  62.61       19.74  17.08          544,200 to 597,220
+RUN, loop open          state-1.0 stream   136.61  41.72  60.04       19.10  15.74          493,400 to 504,240
+workload (mostly HOLD)  final-5            93.19   39.66  40.34       10.44  2.76           whole run
+STANDBY                 state-1.0 standby  5.33    3.20   2.10        0.00   0.03           1,000 to 64,000
+======================  =================  ======  =====  ==========  =====  =============  ==================
+
+The next table sums power/instances.tsv of each run by clock region, in mW.
+Instances are assigned by their hierarchical name and clock buffers by the
+tap or unit in their name. The trunk, the gates, the port registers and the
+flow's data buffers stay under top level.
+
+===========  ========  ======  ======  =======
+Region       Workload  Stream  Loop    STANDBY
+===========  ========  ======  ======  =======
+front        70.12     96.36   94.96   0.01
+spectral     14.78     29.20   28.71   0.00
+tracking     0.01      0.15    6.78    0.00
+estimator    0.00      0.08    4.68    0.00
+always-on    4.23      4.28    4.27    4.24
+top level    4.04      6.53    7.57    1.08
+total        93.19     136.61  146.97  5.33
+===========  ========  ======  ======  =======
+
+RUN with the loop closed is 53.8 mW above the workload figure. The front
+and spectral regions account for 38.8 mW of it (u_fft 20.8 mW, u_combiner
+6.6 mW, u_reorder 5.2 mW with its two banks), because they process data in
+the loop run and are clocked but idle through the workload's HOLD. The
+loop's own units add 11.5 mW (u_xspec and its tree 6.8 mW, u_estimator and
+its tree 4.7 mW), of which the cross-spectrum banks take 0.7 mW, and the
+top level 3.5 mW. Against open-loop streaming the closed loop adds 10.4 mW.
+In the split, sequential power rises by 22.3 mW, combinational by 14.3 mW
+and macro by 9.3 mW, mostly from data. Clock power rises by 7.9 mW, of
+which 5.8 mW comes with the loop.
+
+4. Budget
+=========
+
+The chip's budget should carry RUN with the loop closed, 147.0 mW for each
+sbs_top at the typical corner (state-1.0 loop). STANDBY is 5.3 mW, of which
+4.2 mW is the always-on region and its clock.
+
+5. Not checked
+==============
+
+The following were not measured in state-1.0:
+
+* Slow and fast corners, and glitch power (the activity has no cell delays).
+* The peak within a round. INTEGRATE or FIT alone was not windowed, so the
+  effect of other INT_FRAMES values on the mean is unknown. WAIT_FRAMES
+  above 0 lowers the mean.
+* The runs ``test=loop`` and ``test=loop_fast``, which also close the loop.
+* HOLD and DRAINING on their own, and STANDBY with an idle ring.
+* Static IR drop at 147 mW. The ir check ran only at the workload's
+  93.2 mW (final-5).
