@@ -12,10 +12,11 @@ RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R
 RESULTS    = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(FLOW_VARIANT)
 FLOORPLAN  = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 REPORTS    = $(WORK_HOME)/reports/ihp-sg13g2/sbs_top/$(FLOW_VARIANT)
-CTS_TCL    = $(addprefix $(ROOT)/flow/,trunk.tcl trunk_balance.tcl ring_balance.tcl cts_post.tcl)
+CTS_TCL    = $(addprefix $(ROOT)/flow/,trunk.tcl clock_macro_split.tcl clock_sizing.tcl trunk_balance.tcl ring_balance.tcl cts_post.tcl)
 ROUTE_TCL  = $(addprefix $(ROOT)/flow/,fastroute.tcl global_route_post.tcl)
-ECO_TCL    = $(ROOT)/flow/eco.tcl
-SETTINGS   = $(ROOT)/flow/config.mk $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(ROOT)/flow/eco_balance.tcl $(ROOT)/flow/trunk_report.tcl,$(wildcard $(ROOT)/flow/*.tcl)) $(ROOT)/constraints/func.sdc $(ROOT)/constraints/flow.sdc
+ECO_TCL    = $(addprefix $(ROOT)/flow/,eco.tcl clock_macro_split.tcl)
+REPORT_TCL = $(addprefix $(ROOT)/flow/,eco_balance.tcl trunk_report.tcl clock_power.tcl correlation.tcl layer_rc.tcl regions.tcl)
+SETTINGS   = $(ROOT)/flow/config.mk $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(REPORT_TCL),$(wildcard $(ROOT)/flow/*.tcl)) $(ROOT)/constraints/func.sdc $(ROOT)/constraints/flow.sdc
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -147,7 +148,7 @@ ECO2_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(ECO2_VARIANT)
 define eco_round
 	mkdir -p $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(1)
 	SBS_ECO_SOURCE=$(2) SBS_ECO_SDC=$(RESULTS)/5_route.sdc SBS_ECO_SPEF='$(3)/parasitics/%s_*.spef' $(4) \
-	    $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_0_eco
+	    $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 endef
 

@@ -1,8 +1,16 @@
 # ============================================================================
 # cts_post.tcl  Branch balancing and timing repair after the tree
 # ============================================================================
+# Loads beyond an SRAM get their own buffer before the tree is sized
+set ::split_prefix clk_split
+source [file dirname [info script]]/clock_macro_split.tcl
+estimate_parasitics -placement
+source [file dirname [info script]]/clock_sizing.tcl
+sizing_run all
 source [file dirname [info script]]/trunk_balance.tcl
 source [file dirname [info script]]/ring_balance.tcl
+estimate_parasitics -placement
+sizing_run up
 
 # Port budgets follow the built tree, so the constraints are read again
 # before repair. The flow has dropped SDC_FILE by now.

@@ -62,78 +62,8 @@ if {[info exists ::env(SBS_ECO_BALANCE)]} {
 # ----------------------------------------------------------------------------
 # Clock nets round an SRAM
 # ----------------------------------------------------------------------------
-# A macro blocks every vertical layer, so a tree net whose driver lies on one
-# side of an SRAM and some loads on the other runs round the SRAM's end. Where
-# such a load sees more than 0.16 ns at slow (about 130 ps at typical), the
-# loads beyond the SRAM get a buffer of their own at its open end (route-4:
-# 162 ps at typical on u_fir.window_q[4][1], fed from below the stage-1 delay).
-set dbu [$block getDbUnitsPerMicron]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
-
-proc ::eco_point {term} {
-  if {[[[$term getInst] getMaster] isBlock]} {
-    set box [$term getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  return [[$term getInst] getLocation]
-}
-
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
-    continue
-  }
-  set drivers {}
-  set loads {}
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      lappend drivers $term
-    } elseif {[$term isInputSignal]} {
-      lappend loads $term
-    }
-  }
-  if {[llength $drivers] != 1} {
-    continue
-  }
-  lassign [::eco_point [lindex $drivers 0]] driver_x driver_y
-  foreach macro $macros {
-    set box [$macro getBBox]
-    if {$driver_x <= [$box xMin] || $driver_x >= [$box xMax]} {
-      continue
-    }
-    set below [expr {$driver_y < [$box yMin]}]
-    if {!$below && $driver_y < [$box yMax]} {
-      continue
-    }
-    set far {}
-    set worst 0.0
-    foreach term $loads {
-      lassign [::eco_point $term] x y
-      if {$x <= [$box xMin] || $x >= [$box xMax]} {
-        continue
-      }
-      if {($below && $y >= [$box yMax]) || (!$below && $y < [$box yMin])} {
-        set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-        lappend far $pin
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-    }
-    if {$far eq {} || $worst <= 0.16} {
-      continue
-    }
-    set x [expr {[$box xMax] / double($dbu) + 20.0}]
-    set y [expr {$below ? [$box yMax] / double($dbu) + 20.0 : [$box yMin] / double($dbu) - 20.0}]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $far -location [list $x $y] \
-      -buffer_name clk_macro_buf_$split -net_name clk_macro_net_$split
-    utl::info FLW 32 "ECO: [$net getName] round [$macro getName], [llength $far] loads at up to [format %.3f $worst] ns behind clk_macro_buf_$split"
-    incr split
-  }
-}
+set ::split_prefix clk_macro
+source [file join $::eco_dir clock_macro_split.tcl]
 
 repair_design_helper
 
@@ -219,6 +149,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # detailed routing ends without antenna violations
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
+
+# Decoupling cells go in ahead of detailed routing, so that the router sees
+# their Metal1 (placed after routing, they broke M1.b beside routed wires)
+if {[info exists ::env(SBS_DECAP_TCL)] && $::env(SBS_DECAP_TCL) ne ""} {
+  source $::env(SBS_DECAP_TCL)
+}
 
 # Every signal net is routed again from its guides. Routing only the touched
 # nets left three trunk nets with their wide rule open at a buffer's Metal1

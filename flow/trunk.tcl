@@ -382,9 +382,11 @@ foreach term $ring_mux {
 set ::trunk_leaf_nets $leaf_nets
 
 # The SRAM clock pins are balanced as pins (-no_insertion_delay), because the
-# targets count to the pin. Leaf buffers start at sg13g2_buf_8, because
-# sg13g2_buf_4 clusters reached 197.5 ps of clock slew at typical against 150. Buffers 250 um apart took about 0.5 ns off the
-# front tree against 100 um.
+# targets count to the pin. The tree is built of sg13g2_buf_8 and
+# sg13g2_buf_16, and flow/clock_sizing.tcl then sizes the leaf buffers to
+# their clusters. Dummy loads are left out, since they were strong buffers
+# that drove nothing (1.4 mW in release 1.0). Buffers 250 um apart took about
+# 0.5 ns off the front tree against 100 um.
 set ::env(CTS_ARGS) [list \
   -clk_nets                      $leaf_nets \
   -buf_list                      {sg13g2_buf_8 sg13g2_buf_16} \
@@ -393,6 +395,7 @@ set ::env(CTS_ARGS) [list \
   -sink_clustering_size          8 \
   -sink_clustering_max_diameter  60 \
   -distance_between_buffers      250 \
+  -dont_use_dummy_load \
   -no_insertion_delay \
   -repair_clock_nets]
 utl::info FLW 16 "leaf trees on [llength $leaf_nets] nets: $leaf_nets"

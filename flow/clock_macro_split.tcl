@@ -1,0 +1,86 @@
+# ============================================================================
+# clock_macro_split.tcl  Clock loads beyond an SRAM on a buffer of their own
+# ============================================================================
+# A macro blocks every vertical layer, so a tree net whose driver lies on one
+# side of an SRAM and some loads on the other runs round the SRAM's end. Where
+# such a load sees more than 0.16 ns at slow (about 130 ps at typical), the
+# loads beyond the SRAM get a buffer of their own at its open end (route-4:
+# 162 ps at typical on u_fir.window_q[4][1], fed from below the stage-1 delay).
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set prefix [expr {[info exists ::split_prefix] ? $::split_prefix : "clk_macro"}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+proc ::eco_point {term} {
+  if {[[[$term getInst] getMaster] isBlock]} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [[$term getInst] getLocation]
+}
+
+set core [$block getCoreArea]
+set core_east  [expr {[$core xMax] / double($dbu) - 10.0}]
+set core_south [expr {[$core yMin] / double($dbu) + 10.0}]
+set core_north [expr {[$core yMax] / double($dbu) - 10.0}]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set drivers {}
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend drivers $term
+    } elseif {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  lassign [::eco_point [lindex $drivers 0]] driver_x driver_y
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {$driver_x <= [$box xMin] || $driver_x >= [$box xMax]} {
+      continue
+    }
+    set below [expr {$driver_y < [$box yMin]}]
+    if {!$below && $driver_y < [$box yMax]} {
+      continue
+    }
+    set far {}
+    set worst 0.0
+    foreach term $loads {
+      lassign [::eco_point $term] x y
+      if {$x <= [$box xMin] || $x >= [$box xMax]} {
+        continue
+      }
+      if {($below && $y >= [$box yMax]) || (!$below && $y < [$box yMin])} {
+        set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        lappend far $pin
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$far eq {} || $worst <= 0.16} {
+      continue
+    }
+    # An SRAM flush with the core's east edge is passed at its west end
+    set x [expr {[$box xMax] / double($dbu) + 20.0}]
+    if {$x > $core_east} {
+      set x [expr {[$box xMin] / double($dbu) - 20.0}]
+    }
+    set y [expr {$below ? [$box yMax] / double($dbu) + 20.0 : [$box yMin] / double($dbu) - 20.0}]
+    set y [expr {min(max($y, $core_south), $core_north)}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $far -location [list $x $y] \
+      -buffer_name ${prefix}_buf_$split -net_name ${prefix}_net_$split
+    utl::info FLW 32 "ECO: [$net getName] round [$macro getName], [llength $far] loads at up to [format %.3f $worst] ns behind ${prefix}_buf_$split"
+    incr split
+  }
+}
