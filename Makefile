@@ -14,7 +14,7 @@ FLOORPLAN  = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 REPORTS    = $(WORK_HOME)/reports/ihp-sg13g2/sbs_top/$(FLOW_VARIANT)
 CTS_TCL    = $(addprefix $(ROOT)/flow/,trunk.tcl clock_macro_split.tcl clock_sizing.tcl trunk_balance.tcl ring_balance.tcl cts_post.tcl)
 ROUTE_TCL  = $(addprefix $(ROOT)/flow/,fastroute.tcl global_route_post.tcl)
-ECO_TCL    = $(addprefix $(ROOT)/flow/,eco.tcl clock_macro_split.tcl)
+ECO_TCL    = $(addprefix $(ROOT)/flow/,eco.tcl clock_macro_split.tcl decap.tcl)
 REPORT_TCL = $(addprefix $(ROOT)/flow/,eco_balance.tcl trunk_report.tcl clock_power.tcl correlation.tcl layer_rc.tcl regions.tcl)
 SETTINGS   = $(ROOT)/flow/config.mk $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(REPORT_TCL),$(wildcard $(ROOT)/flow/*.tcl)) $(ROOT)/constraints/func.sdc $(ROOT)/constraints/flow.sdc
 
@@ -144,7 +144,8 @@ ECO_RESULTS   = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(ECO_VARIANT)
 ECO2_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(ECO2_VARIANT)
 
 # ECO round: variant, source database, sign-off folder with its parasitics,
-# and extra settings (the second round balances the clk_smp branches)
+# and extra settings. The second round balances the clk_smp branches and
+# places the decoupling cells ahead of its detailed routing.
 define eco_round
 	mkdir -p $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(1)
 	SBS_ECO_SOURCE=$(2) SBS_ECO_SDC=$(RESULTS)/5_route.sdc SBS_ECO_SPEF='$(3)/parasitics/%s_*.spef' $(4) \
@@ -166,7 +167,7 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(ECO_TCL) $(BASE_SPEF)/repor
 	$(call eco_round,$(ECO_VARIANT),$(RESULTS)/6_final.odb,$(BASE_SPEF))
 
 $(ECO2_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(ECO_TCL) $(ROOT)/flow/eco_balance.tcl $(ECO_SPEF)/report.json
-	$(call eco_round,$(ECO2_VARIANT),$(ECO_RESULTS)/6_final.odb,$(ECO_SPEF),SBS_ECO_BALANCE=1)
+	$(call eco_round,$(ECO2_VARIANT),$(ECO_RESULTS)/6_final.odb,$(ECO_SPEF),SBS_ECO_BALANCE=1 SBS_DECAP_TCL=$(ROOT)/flow/decap.tcl)
 
 # ----------------------------------------------------------------------------
 # Sign-off
