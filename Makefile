@@ -14,8 +14,8 @@ FLOORPLAN  = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 REPORTS    = $(WORK_HOME)/reports/ihp-sg13g2/sbs_top/$(FLOW_VARIANT)
 CTS_TCL    = $(addprefix $(ROOT)/flow/,trunk.tcl clock_macro_split.tcl clock_sizing.tcl trunk_balance.tcl ring_balance.tcl cts_post.tcl)
 ROUTE_TCL  = $(addprefix $(ROOT)/flow/,fastroute.tcl global_route_post.tcl)
-ECO_TCL    = $(addprefix $(ROOT)/flow/,eco.tcl clock_macro_split.tcl decap.tcl)
-REPORT_TCL = $(addprefix $(ROOT)/flow/,eco_balance.tcl trunk_report.tcl clock_power.tcl correlation.tcl layer_rc.tcl regions.tcl)
+ECO_TCL    = $(addprefix $(ROOT)/flow/,eco.tcl clock_macro_split.tcl)
+REPORT_TCL = $(addprefix $(ROOT)/flow/,eco_balance.tcl decap.tcl trunk_report.tcl clock_power.tcl correlation.tcl layer_rc.tcl regions.tcl)
 SETTINGS   = $(ROOT)/flow/config.mk $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(REPORT_TCL),$(wildcard $(ROOT)/flow/*.tcl)) $(ROOT)/constraints/func.sdc $(ROOT)/constraints/flow.sdc
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -166,7 +166,7 @@ eco: $(ECO2_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(ECO_TCL) $(BASE_SPEF)/report.json
 	$(call eco_round,$(ECO_VARIANT),$(RESULTS)/6_final.odb,$(BASE_SPEF))
 
-$(ECO2_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(ECO_TCL) $(ROOT)/flow/eco_balance.tcl $(ECO_SPEF)/report.json
+$(ECO2_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(ECO_TCL) $(ROOT)/flow/eco_balance.tcl $(ROOT)/flow/decap.tcl $(ECO_SPEF)/report.json
 	$(call eco_round,$(ECO2_VARIANT),$(ECO_RESULTS)/6_final.odb,$(ECO_SPEF),SBS_ECO_BALANCE=1 SBS_DECAP_TCL=$(ROOT)/flow/decap.tcl)
 
 # ----------------------------------------------------------------------------

@@ -26,10 +26,11 @@ set row_base    [tcl::mathfunc::min {*}[lmap row $rows {lindex [$row getOrigin] 
 set large_sites [expr {[$decap_large getWidth] / $site_width}]
 set small_sites [expr {[$decap_small getWidth] / $site_width}]
 
-# Every gap keeps one diode's width free (3 sites). The repair rounds after
-# detailed routing fix every other cell and look for a diode site within 25
-# sites either side of the gate's cell, so a free slot in each gap keeps the
-# diodes beside their gates.
+# A gap keeps one diode's width (3 sites) free, and a gap too short for that
+# and a decap_4 stays empty. The antenna repair after detailed routing fixes
+# every other cell and looks for a diode site within 25 sites either side of
+# the gate's cell, so a free slot in each gap keeps the diodes beside their
+# gates.
 set reserve_sites [expr {([$diode getWidth] + $site_width - 1) / $site_width}]
 
 array unset spans
@@ -47,8 +48,8 @@ foreach inst [$block getInsts] {
   ::decap_occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst
 }
 
-# Rows are cut a halo short of each SRAM; the halo is blocked here as well so
-# that a row left inside it still gets no decap
+# Rows stop a halo short of each SRAM. The halo is blocked here too, so that a
+# row left inside it gets no decap.
 set halo [expr {int(round($::env(SBS_MACRO_HALO) * $dbu))}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
