@@ -108,5 +108,7 @@ export SKIP_REPORT_METRICS          = 1
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
-# Plain fill only, since the kit's decap cells break M1.b beside routed wires
+# Plain fill only, since the kit's decap cells break M1.b beside routed wires.
+# The second ECO round places decap cells ahead of its detailed routing
+# (flow/decap.tcl), and fill takes what is left.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -78,13 +78,60 @@ the estimate at no cost in skew (p11 against p13).
 4. Figures
 ==========
 
-The committed flow is given in section 5 for the routed database. The tree
-stage of run r11 (the committed flow on the release 1.0 placement) sized the
-leaves to 905 sg13g2_buf_2, 361 sg13g2_buf_4 and 5 sg13g2_buf_8, and
-balancing reported the front branch's latest sink at 2.346 ns at slow
-(release 1.0: 2.340 ns).
+The tree stage of run route-5 (commit afc6557, the committed flow on the
+release 1.0 placement) sized the leaves to 905 sg13g2_buf_2, 361
+sg13g2_buf_4 and 5 sg13g2_buf_8, and balancing reported the front branch's
+latest sink at 2.346 ns at slow (release 1.0: 2.340 ns). No clock net needed
+a split at an SRAM at the tree stage. On route-5's tree with placement
+parasitics, the trunk report and the power estimate gave the figures below.
 
-5. Not checked
+==============================  ===========  ===========
+figure                          1.0 tree     route-5 tree
+==============================  ===========  ===========
+clk_smp insertion, slow (ns)    2.381        2.389
+skew, slow (ns)                 0.362        0.363
+insertion, fast (ns)            1.069        1.057
+skew, fast (ns)                 0.163        0.161
+clock network estimate (mW)     40.17        19.56
+total estimate (mW)             93.77        72.54
+clock cells                     2,200        1,706
+==============================  ===========  ===========
+
+The ECO's first round on route-5 put clock buffers at the east ends of the
+u_xspec bank 1 and the FFT stage-1 delay, neither of which is flush with the
+core's edge, so the west-end placement of the ECO was not exercised in this
+build.
+
+5. Signed-off figures
+=====================
+
+Run final-6 (``make signoff SIGNOFF_FLAGS=--record`` on commit 9a10208)
+signed off the release 1.1 database of route-5 after its two ECO rounds, with
+SIGNOFF PASS and 30 checks passed. The figures against release 1.0 are
+listed below.
+
+================================  ============  ============
+figure                            1.0 final-5   1.1 final-6
+================================  ============  ============
+power on the workload (mW)        93.19         71.98
+clock power, sign-off (mW)        39.66         18.95
+sequential power (mW)             40.34         39.77
+clock buffers and inverters       2,198         1,684
+setup WNS, slow (ns)              +0.149        +0.110
+hold WNS, fast (ns)               +0.095        +0.085
+clock slew at typical (ps)        123.9         116.6
+insertion and skew, slow (ns)     2.553, 0.451  2.492, 0.442
+insertion and skew, fast (ns)     1.178, 0.270  1.099, 0.198
+enable slack, setup and hold      3.918, 0.601  4.064, 0.570
+cell area (um2)                   1,196,844     1,144,348
+routed wire (um)                  2,694,303     2,691,637
+================================  ============  ============
+
+The clock slew at typical is worst at u_xspec.step_im_4[12] (116.6 ps).
+The ECO's first round read -0.94 ns setup and -0.09 ns hold on the routed
+base (release 1.0: -1.74 and -0.18 ns).
+
+6. Not checked
 ==============
 
 The typical clock slew of the trials was read on placement parasitics only.

@@ -230,3 +230,28 @@ not measured.
 * The fit uses one via resistance for Via1 to Via4, and the channel's
   coupling was not separated from its ground capacitance.
 
+7. Release 1.1 base (route-5)
+-----------------------------
+
+The same script timed the base of release 1.1 (route-5, commit afc6557),
+whose placement is release 1.0's and whose leaf trees are sized to their
+loads (runs/clock_tree_power.rst). Run corr-2 gave this, in ns at slow:
+
+======================  =====================  ======  ======  =======
+stage                   parasitics             WNS     TNS     failing
+======================  =====================  ======  ======  =======
+after the tree (4_cts)  placement estimate     +0.245  0       0
+global route (5_1_grt)  global-route estimate  -0.740  -12.72  79
+routed (6_final)        sign-off's slow SPEF   -0.943  -10.12  25
+======================  =====================  ======  ======  =======
+
+The worst sign-off endpoints are again u_estimator.x bits from
+u_xspec.bank_done (x[23] at -0.943 ns, +1.081 ns after the tree and -0.740
+ns at global routing), and global routing finds 13 of the 25 that fail at
+sign-off. The smaller clock tree leaves less to route round the
+cross-spectrum tower, and the routed base reads 0.80 ns better than
+release 1.0's. The first ECO round read -0.94 ns setup and -0.09 ns hold and
+the second +0.09 and +0.01 ns on the first one's extraction. The repair on
+global-routing parasitics of section 5 was not run for release 1.1, so the
+ECO still carries those paths.
+

@@ -186,3 +186,35 @@ The following were not measured in state-1.0:
 * HOLD and DRAINING on their own, and STANDBY with an idle ring.
 * Static IR drop at 147 mW. The ir check ran only at the workload's
   93.2 mW (final-5).
+
+6. Release 1.1 (state-1.1)
+==========================
+
+The same three configurations ran on the release 1.1 database (variant
+base_eco2 of final-6), the loop run with the ir check as well::
+
+    signoff run signoff/sbs_loop.toml --only power,ir -j 3 --out build/state11/loop
+    signoff run signoff/sbs_standby.toml --only power -j 3 --out build/state11/standby
+    signoff run signoff/sbs_stream.toml --only power -j 3 --out build/state11/stream
+
+The runs took 614, 144 and 162 s. The RTL, testbench and vectors are those
+of release 1.0, and the netlist runs end at the same times (752,056 ns for
+loop_vectors, 71,531.1 ns for ring), so the windows hold. Every check that
+ran passed. The figures are in mW.
+
+======================  =================  ======  =====  ==========  =====  =============  ============
+State                   Run                Total   Clock  Sequential  Macro  Combinational  Release 1.0
+======================  =================  ======  =====  ==========  =====  =============  ============
+RUN, loop closed        state-1.1 loop     121.67  22.80  62.05       19.74  17.08          146.97
+RUN, loop open          state-1.1 stream   114.33  19.98  59.53       19.10  15.72          136.61
+workload (mostly HOLD)  final-6            71.98   18.95  39.77       10.44  2.83           93.19
+STANDBY                 state-1.1 standby  3.99    1.83   2.07        0.00   0.09           5.33
+======================  =================  ======  =====  ==========  =====  =============  ============
+
+The clock tree's share falls in every state, by 21 to 25 mW where the front
+and spectral regions run. The static drop at the loop run's 121.7 mW is
+0.194% (2.33 mV), fed at the 504 crossings per rail. The chip's budget
+should carry RUN with the loop closed, 121.7 mW for each sbs_top at the
+typical corner. Slow and fast corners, the loop and loop_fast runs, HOLD and
+DRAINING on their own were not measured for release 1.1 either.
+

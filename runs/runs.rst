@@ -33,6 +33,15 @@ rebuild-1   081099b       two ECOs, GDS       -1.74   \-      -0.18   0         
 final-4     545cda1       whole, --record     +0.149  0       +0.095  \-        0    1,196,844   closure.rst
 release-2   ecd1c80       whole, --release    +0.149  0       +0.095  \-        0    1,196,844   closure.rst
 final-5     5937817       whole run           +0.149  0       +0.095  \-        0    1,196,844   closure.rst
+state-1.0   ec2997f       power by state      \-      \-      \-      \-        \-   \-          power_states.rst
+corr-1      ec2997f       slack per stage     -1.738  -32.97  \-      \-        \-   \-          correlation.rst
+regions-1   ec2997f       placement, tree     -0.557  -2.401  \-      0.0994    \-   \-          regions.rst
+tree-1      ec2997f       clock tree trials   \-      \-      \-      \-        \-   \-          clock_tree_power.rst
+decap-1     b9ad34a       one ECO round       \-      \-      \-      \-        0    \-          decap.rst
+route-5     afc6557       two ECOs, GDS       -0.94   \-      -0.09   0         0    \-          clock_tree_power.rst
+final-6     9a10208       two ECOs, --record  +0.110  0       +0.085  \-        0    1,144,348   clock_tree_power.rst
+release-3   9a10208       whole, --release    +0.110  0       +0.085  \-        0    1,144,348   clock_tree_power.rst
+state-1.1   9a10208       power by state      \-      \-      \-      \-        \-   \-          power_states.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
@@ -65,3 +74,14 @@ it rewrote runs/signoff.csv with the same figures as final-3. release-2 is
 ``signoff run signoff/sbs.toml --release`` on the same database. final-5 is
 ``make signoff`` on commit 5937817, which writes the feed points again
 before the run: SIGNOFF PASS with every check, rebuilt and record included.
+
+Release 1.1 recovers clock-tree power. state-1.0 measured release 1.0 by
+operating state with sign-off's power check, and corr-1 compared the flow's
+slack per stage with sign-off's. regions-1 tried placement fences for
+u_xspec and u_estimator (its slack is that of a timing run at placement),
+tree-1 the leaf tree sizing at the tree stage, and decap-1 decoupling cells
+in one ECO round on a copy. route-5 is ``make eco`` with the sized leaf
+trees on the release 1.0 placement; its slack is the first ECO round's
+reading of the routed base on sign-off's extraction. final-6 is
+``make signoff SIGNOFF_FLAGS=--record`` on it, release-3 the release run on
+the same database, and state-1.1 the power by state on it.

@@ -1,16 +1,16 @@
 name,figure,value
 sbs,bench_bins_per_cycle,1
 sbs,bench_samples_per_cycle,1
-sbs,cell_area_um2,1.19684e+06
+sbs,cell_area_um2,1.14435e+06
 sbs,core_area_um2,2.85839e+06
 sbs,die_area_um2,2.93412e+06
 sbs,excepted_endpoints,2846
 sbs,exceptions,19
-sbs,hold_slack_ns,0.09461
+sbs,hold_slack_ns,0.084518
 sbs,max_delays_ns,32.142
 sbs,period_ns,7.142
-sbs,power_mw,93.1914
-sbs,setup_slack_ns,0.149484
+sbs,power_mw,71.9771
+sbs,setup_slack_ns,0.109931
 sbs,synth_cells,67854
 sbs,timed_endpoints,36811
-sbs,wire_length_um,2.6943e+06
+sbs,wire_length_um,2.69164e+06

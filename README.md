@@ -12,61 +12,101 @@ modes (func, shift) and four regional clock gates on a planned trunk.
 
 ![Routed sbs_top](doc/images/routed.png)
 
-The picture shows the final database (variant base_eco2 of commit d7d29d7) by
-unit: SRAMs in dark grey, FFT blue, FIR and ingress light blue, reorder and
-pair light green, combiner dark green, cross-spectrum orange, estimator red,
-control grey. The coefficient table lies flush north over u_fir, and the FFT
-stage-1 delay flush west below it.
+The picture shows the final database of release 1.1 (variant base_eco2 of
+commit 9a10208) by unit: SRAMs in dark grey, FFT blue, FIR and ingress light
+blue, reorder and pair light green, combiner dark green, cross-spectrum
+orange, estimator red, control grey. The coefficient table lies flush north
+over u_fir, and the FFT stage-1 delay flush west below it.
 
-**Release 1.0 is signed off.** `signoff run signoff/sbs.toml --release` on
-commit ecd1c80 (run release-2) ended in SIGNOFF PASS with 31 checks passed
-(rebuilt and record among them) and none open. The whole run `make signoff
-SIGNOFF_FLAGS=--record` on commit 545cda1 (run final-4), on a build from an
-empty build folder, ended in SIGNOFF PASS with 29 checks passed, the kit's
-extra DRC decks included (0 markers), and the project's own scripts and the
-hand-off views passed with it. Both read the final database that the flow of
-commit d7d29d7 builds (variant base_eco2).
+**Release 1.1 is signed off.** Its leaf clock trees are sized to their
+loads, and decoupling cells are placed ahead of the last detailed routing.
+The whole run `make signoff SIGNOFF_FLAGS=--record` on commit 9a10208
+(run final-6), built from the tree stage on release 1.0's placement, ended
+in SIGNOFF PASS
+with 30 checks passed, the kit's extra DRC decks and the new
+power goal among them, and the project's own scripts and the hand-off views
+passed with it. `signoff run signoff/sbs.toml --release` on the same database
+(run release-3, with the figures of final-6 in runs/signoff.csv) ended in
+SIGNOFF PASS with 31 checks passed (rebuilt and record among them) and none
+open. Power on the workload fell from 93.2 mW to
+71.98 mW against the goal of 78.0 mW. Release 1.0 stays buildable from commit
+3d3e121 (section Release 1.0).
 
 ## Targets and results
 
-Each figure names the run that made it; runs/ holds the records. final-4 is
-the whole sign-off run with `--record` on the final database (every check,
-the extra DRC decks too); it repeated every recorded figure of final-3, the
-run of commit d7d29d7 on the previous build machine (runs/signoff.csv is
-unchanged). release-2 is the run with `--release` on the same database.
+Each figure names the run that made it; runs/ holds the records. final-6 is
+the whole sign-off run with `--record` on the final database of commit
+9a10208 (every check, the extra DRC decks too), and release-3 the run with
+`--release` on the same database.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Samples and bins per cycle (sustained workload) | 1.0 | 1.0 and 1.0 | final-4, bench | 545cda1 |
-| Testbench runs passing | 12 of 12 | 12 of 12 | final-4, bench | 545cda1 |
-| Mutants caught, all modules and control | 85% and 70% | 90.0% and 90.0% | final-4, mutants | 545cda1 |
-| Line and branch coverage | 90% | 98.8% and 98.4% | final-4, coverage | 545cda1 |
-| Synthesised cells (logic, without ABC buffers) | 1.5 x plan | 59,892 logic, 67,854 synthesised; size passes | final-4, size | 545cda1 |
-| Outline | 2,097.90 x 1,398.60 um | 2,097.90 x 1,398.60 um (goals pass) | final-4, goals | 545cda1 |
-| Setup WNS, slow, func | 0 | +0.149 ns | final-4, slack | 545cda1 |
-| Hold WNS, fast, func and shift | 0 | +0.095 ns | final-4, slack | 545cda1 |
-| Clock slew at typical, port skew | 150 ps, 1.2 ns | 123.9 ps, 0.138 ns; clocks passes | final-4, clocks | 545cda1 |
-| clk_smp insertion and skew, slow | 2.7 / 0.5 ns | 2.553 / 0.451 ns | final-4, make signoff trunk report | 545cda1 |
-| clk_smp insertion and skew, fast | 2.7 / 0.5 ns | 1.178 / 0.270 ns | final-4, make signoff trunk report | 545cda1 |
-| Regional enable slack, slow and fast | positive | 3.918 ns setup, 0.601 ns hold at least | final-4, make signoff trunk report | 545cda1 |
-| Static IR drop, fed at the chip's TopMetal2 crossings | 3% | 0.158% (1.89 mV) | final-4, ir | 545cda1 |
-| Power on the workload | report | 93.2 mW (clock 39.7 mW) | final-4, power | 545cda1 |
-| RTL match, equivalence, gate-level simulation | pass | 7 of 7, pass, 24 of 24 | final-4 | 545cda1 |
-| Routing | no open, Metal5 at most | 0 router violations, 2,694,303 um, none on TopMetal1 | final-4, routing | 545cda1 |
-| LVS | clean | 13 of 13 | final-4, lvs | 545cda1 |
-| DRC, main and extra decks | 0 markers | 0 (862 rules, 4,462 s) | final-4, drc | 545cda1 |
-| Slew, capacitance and fanout | Liberty limits, fanout 8 | all pins within; electrical passes | final-4, electrical | 545cda1 |
-| Registers behind clock gates | 85% | 94.6% (7,825 of 8,276) | final-4, make gated-share | 545cda1 |
-| Scan shift through all 8 chains | pass | pass, 0 errors, 2,086 cycles | final-4, make scan-sim | 545cda1 |
-| Four-state reset simulation | pass | pass | final-4, make xcheck | 545cda1 |
+| Samples and bins per cycle (sustained workload) | 1.0 | 1.0 and 1.0 | final-6, bench | 9a10208 |
+| Testbench runs passing | 12 of 12 | 12 of 12 | final-6, bench | 9a10208 |
+| Mutants caught, all modules and control | 85% and 70% | 90.0% and 90.0% | final-6, mutants | 9a10208 |
+| Line and branch coverage | 90% | 98.8% and 98.4% | final-6, coverage | 9a10208 |
+| Synthesised cells (logic, without ABC buffers) | 1.5 x plan | 59,892 logic, 67,854 synthesised; size passes | final-6, size | 9a10208 |
+| Outline | 2,097.90 x 1,398.60 um | 2,097.90 x 1,398.60 um (goals pass) | final-6, goals | 9a10208 |
+| Power on the workload, typical | 78.0 mW | 71.98 mW (clock 18.95 mW) | final-6, power and goals | 9a10208 |
+| Setup WNS, slow, func | 0 | +0.110 ns | final-6, slack | 9a10208 |
+| Hold WNS, fast, func and shift | 0 | +0.085 ns | final-6, slack | 9a10208 |
+| Clock slew at typical, port skew | 150 ps, 1.2 ns | 116.6 ps, 0.136 ns; clocks passes | final-6, clocks | 9a10208 |
+| clk_smp insertion and skew, slow | 2.7 / 0.5 ns | 2.492 / 0.442 ns | final-6, make signoff trunk report | 9a10208 |
+| clk_smp insertion and skew, fast | 2.7 / 0.5 ns | 1.099 / 0.198 ns | final-6, make signoff trunk report | 9a10208 |
+| Regional enable slack, slow and fast | positive | 4.064 ns setup, 0.570 ns hold at least | final-6, make signoff trunk report | 9a10208 |
+| Static IR drop, fed at the chip's TopMetal2 crossings | 3% | 0.122% (1.47 mV) | final-6, ir | 9a10208 |
+| RTL match, equivalence, gate-level simulation | pass | 7 of 7, pass, 24 of 24 | final-6 | 9a10208 |
+| Routing | no open, Metal5 at most | 0 router violations, 2,691,637 um, none on TopMetal1 | final-6, routing | 9a10208 |
+| LVS | clean | 13 of 13 | final-6, lvs | 9a10208 |
+| DRC, main and extra decks | 0 markers | 0 (862 rules, 2,568 s) | final-6, drc | 9a10208 |
+| Slew, capacitance and fanout | Liberty limits, fanout 8 | all pins within; electrical passes | final-6, electrical | 9a10208 |
+| Registers behind clock gates | 85% | 94.6% (7,825 of 8,276) | final-6, make gated-share | 9a10208 |
+| Scan shift through all 8 chains | pass | pass, 0 errors, 2,086 cycles | final-6, make scan-sim | 9a10208 |
+| Four-state reset simulation | pass | pass | final-6, make xcheck | 9a10208 |
 | Utilisation at the start of placement | 54% | 53.91% (floorplan check) | rebuild-1 placement | 081099b |
 
-The worst paths of final-4 are these (the slack check's reports):
+The worst paths of final-6 are these (the slack check's reports):
 
 | Check | Corner | Slack | From | To |
 |---|---|---|---|---|
-| setup, func | slow | +0.149 ns | u_xspec.valid_1 | u_xspec.re_low_1[23] |
-| hold, func and shift | fast | +0.095 ns | spec_im[14] (port register) | u_fft.delay2_im[369] (scan input) |
+| setup, func | slow | +0.110 ns | u_xspec.bank_done | u_estimator.x[23] |
+| hold, func and shift | fast | +0.085 ns | u_combiner.spec_re[10] | u_fft.delay2_im[464] (scan input) |
+
+## Power
+
+The power of release 1.1 against release 1.0 on the workload, from
+sign-off's per-instance table summed by group (flow/power_groups.py,
+runs/power_groups_1.0.rst and runs/power_groups_1.1.rst), is listed below in
+mW at typical.
+
+| Group | 1.0 instances | 1.0 (final-5) | 1.1 instances | 1.1 (final-6) |
+|---|---|---|---|---|
+| Clock buffers and inverters | 2,198 | 39.60 | 1,684 | 18.89 |
+| Clock gates | 22 | 0.05 | 22 | 0.05 |
+| Flip-flops and the lock-up latch | 8,276 | 40.34 | 8,276 | 39.77 |
+| SRAMs | 7 | 10.44 | 7 | 10.44 |
+| Logic, data buffers, hold delays, ties, diodes, fill and decaps | 377,133 | 2.76 | 226,533 | 2.83 |
+| Total | | 93.19 | | 71.98 |
+
+The clock tree of the front region fell from 29.3 to 13.8 mW and that of the
+spectral region from 7.2 to 3.4 mW. Of the 1,689 sg13g2_buf_16 of release
+1.0, 372 stay on the trunk and the upper tree levels, the leaves are 886
+sg13g2_buf_2 and 383 sg13g2_buf_4, and the tree builder's dummy loads are gone
+(runs/clock_tree_power.rst). The workload is mostly HOLD (88% of its time), with the
+front and spectral clocks running and no data. The power in each operating
+state, from sign-off's power check on other windows of the testbench
+(runs/power_states.rst), is listed below in mW.
+
+| State | Run | 1.0 | 1.1 |
+|---|---|---|---|
+| RUN, loop closed (one integration and fit round) | state-1.0, state-1.1 loop | 146.97 | 121.67 |
+| RUN, loop open, samples streaming | state-1.0, state-1.1 stream | 136.61 | 114.33 |
+| Workload (locked goal; mostly HOLD) | final-5, final-6 | 93.19 | 71.98 |
+| STANDBY | state-1.0, state-1.1 standby | 5.33 | 3.99 |
+
+The chip's budget should carry RUN with the loop closed, 121.7 mW for each
+instance at typical. The static drop at that power is 0.194% (state-1.1
+loop).
 
 ## Status
 
@@ -85,7 +125,13 @@ Closed:
 * Timing in both modes at every corner, clock structure, port skew, trunk
   skew and insertion, slew and capacitance, IR drop fed at the chip's
   TopMetal2 crossings, routing, LVS, DRC with the kit's main and extra decks,
-  RTL matching and equivalence (final-4).
+  RTL matching and equivalence (final-6).
+* Power of 71.98 mW on the workload against the goal of 78.0 mW (final-6):
+  leaf clock buffers sized to their clusters (runs/clock_tree_power.rst),
+  power by group and clock region (runs/power_groups_1.1.rst) and by
+  operating state (runs/power_states.rst).
+* Decoupling cells placed before the last detailed routing, 2.40 nF per rail
+  at typical, with 0 DRC markers (runs/decap.rst, final-6).
 * Two ECO rounds on sign-off's extraction, the second balancing the clk_smp
   branches (runs/closure.rst, sections 9 to 11); the whole build repeated
   exactly from an empty build folder on a new machine (rebuild-1, final-4,
@@ -100,7 +146,7 @@ Closed:
 Open and known weaknesses:
 
 * The release run leaves the kit's extra DRC decks out above 10,000 cells;
-  they ran in the whole run final-4 on the same database (0 markers). The
+  they ran in the whole run final-6 on the same database (0 markers). The
   density rules did not run: the block has no metal fill, which is left to
   the chip.
 * The static drop assumes the chip's TopMetal2 straps at the offset given in
@@ -110,18 +156,51 @@ Open and known weaknesses:
   tried it.
 * The abstract's wire areas per pin count bends twice and leave vias out.
 * The placer splits u_xspec and u_estimator, each into two areas (picture
-  above), which leaves long nets from the cross-spectrum channel. The ECO
-  repairs them (route-4 read -1.74 ns before it); placement regions were not
-  tried.
-* The ECO places a clock buffer at the east end of an SRAM, also where the
-  SRAM is flush with the east core edge (reorder bank 1, gain table); the
-  legaliser then moves it. Those nets passed the clock slew limit.
+  above). Placement fences that keep each in one area (regions-1,
+  runs/regions.rst) cost 13.5% of wire and 0.5 ns of setup at placement, so
+  they are not in the flow. Moving the cross-spectrum banks, which needs a
+  design review of the changed floorplan, was not tried.
+* The flow still repairs on placement estimates and not after global
+  routing. The worst endpoints of the routed base (u_xspec.bank_done to
+  u_estimator.x, round bank 1) read +1.08 ns after the tree, -0.74 ns at
+  global routing and -0.94 ns at sign-off (runs/correlation.rst). An RC fit
+  to sign-off's slow corner did not make the estimates pessimistic, and the
+  repair after global routing was not run, so the two ECO rounds still close
+  these paths.
+* The ECO now puts a clock buffer at the west end of an SRAM that is flush
+  with the core's east edge; the release 1.1 build needed none there, so this
+  branch has not been exercised.
+* The power by state comes from windows of the testbench at the typical
+  corner only; HOLD and DRAINING alone, and the slow and fast corners, were
+  not measured. The decoupling cells' benefit is not measured (no dynamic
+  drop analysis).
 * The size is about twice the first estimate of 33,000 cells: about 67,000
   synthesised cells at TAPS = 6 (runs/synth_taps.rst gives the units).
 
+## Release 1.1
+
+Release 1.1 is the database that `make signoff` builds from commit 9a10208:
+the placement of release 1.0, the trunk and leaf trees with the leaf buffers
+sized to their clusters and no dummy loads (flow/clock_sizing.tcl), routing
+(route-5), two ECO rounds on sign-off's extraction, the second placing
+72,873 decoupling cells (2.40 nF per rail at typical, flow/decap.tcl) ahead
+of its detailed routing, then the sign-off run and the project's scripts.
+The whole run final-6 (`make signoff SIGNOFF_FLAGS=--record`) ended in
+SIGNOFF PASS with 30 checks passed, the kit's extra DRC decks and the power
+goal among them, and every own script passing; it wrote the new figures to
+runs/signoff.csv. `signoff run signoff/sbs.toml --release` (release-3) on
+the same database ended in SIGNOFF PASS with 31 checks passed, none open; it
+leaves the kit's extra DRC decks out at this size (590 rules, 0 markers),
+which final-6 ran. The hand-off views in build/handoff were
+rebuilt from this database by the same run, and doc/integration.rst gives
+their figures. Not signed off: the kit's density rules, which need the chip's
+fill.
+
 ## Release 1.0
 
-Release 1.0 is the database that `make signoff` builds from commit 545cda1
+Release 1.0 is built by `make signoff` on commit 3d3e121, the last commit of
+release 1.0, and its figures stand in the release 1.0 column of the power
+table above and in runs/runs.rst (final-4, final-5). It is the database that `make signoff` builds from commit 545cda1
 (flow of commit d7d29d7): synthesis, floorplan and placement, the clock trunk
 and leaf trees, routing, two ECO rounds on sign-off's extraction (variants
 base_eco and base_eco2), then `signoff run signoff/sbs.toml --record` on
@@ -206,14 +285,17 @@ Other targets:
 |---|---|
 | `make synth` | Yosys synthesis with inferred clock gates, and the per-unit cell table |
 | `make place` | floorplan, grid, scan replacement and stitching, placement, checks |
-| `make cts` | the planned trunk, leaf trees, balancing and repair |
+| `make cts` | the planned trunk, leaf trees sized to their loads, balancing and repair |
 | `make route`, `make finish` | global and detailed routing with antenna repair, fill, final report, GDS |
-| `make eco` | sign-off's extraction of the routed database and two ECO rounds on it (base_eco, base_eco2) |
+| `make eco` | sign-off's extraction of the routed database and two ECO rounds on it (base_eco, base_eco2), the second placing the decap cells |
 | `make handoff` | hand-off views of the final database into build/handoff |
 | `make power-sources` | writes signoff/power_sources.toml, the IR-drop feed points at the chip's TopMetal2 crossings, from the floorplan |
 | `make negative` | each own check run on a bad input, which it must fail |
 | `make signoff` | every stage that changed, then `signoff run` on base_eco2, the project's own scripts and the hand-off views; `SIGNOFF_FLAGS=--release` or `--record` is passed on |
 | `make trunk-report` | insertion, skew and enable slack per region at both corners |
+| `signoff run signoff/sbs_loop.toml --only power,ir` | power and drop in RUN with the loop closed (also sbs_stream.toml, sbs_standby.toml; runs/power_states.rst) |
+| `openroad -python -exit flow/power_groups.py ODB TABLE OUT` | sign-off's per-instance power summed by group and clock region |
+| `SBS_POWER_ODB=... SBS_POWER_ACTIVITY=... openroad -exit flow/clock_power.tcl` | clock tree power estimate of a placed tree on a workload's activity, for judging tree settings |
 | `make scan-sim` | shift through every scan chain of the stitched netlist |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `python3 model/gen_vectors.py` | regenerates tests/cases from the model |
