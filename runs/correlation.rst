@@ -255,3 +255,32 @@ the second +0.09 and +0.01 ns on the first one's extraction. The repair on
 global-routing parasitics of section 5 was not run for release 1.1, so the
 ECO still carries those paths.
 
+8. Repair after global routing (route-6)
+----------------------------------------
+
+Run route-6 repeated route-5 from its tree (variant grtrep, commit 0c086da)
+with ``SKIP_INCREMENTAL_REPAIR=0`` given to the flow on the command line,
+so that the flow repairs on global-routing parasitics and routes the changed
+nets again before detailed routing. The repair took 52 s: 86 cells sized up,
+9 buffers and 123 hold buffers, and it ended at +0.050 ns setup and +0.100 ns
+hold on the global-routing estimate. Detailed routing ended with 0
+violations. Sign-off's extraction of the routed database (``--only
+parasitics``, 3 of 3 items passed) timed by flow/correlation.tcl (run corr-3)
+gave this, in ns at slow:
+
+=====================================  ========  ========
+figure                                 route-5   route-6
+=====================================  ========  ========
+global route WNS, after the repair     -0.740    +0.055
+routed WNS, sign-off's slow SPEF       -0.943    -0.202
+routed TNS                             -10.12    -0.56
+endpoints below 0, routed              25        4
+u_estimator.x[23]                      -0.943    -0.202
+=====================================  ========  ========
+
+The repair sees the detour round bank 1 at global routing and takes most of
+it, and only four u_estimator.x bits would be left to the ECO. route-6 is not
+release 1.1: no ECO, hold or sign-off run was made on it, and the flow of
+release 1.1 still skips this repair. Adopting it means building and signing
+off the block again.
+

@@ -41,6 +41,7 @@ decap-1     b9ad34a       one ECO round       \-      \-      \-      \-        
 route-5     afc6557       two ECOs, GDS       -0.94   \-      -0.09   0         0    \-          clock_tree_power.rst
 final-6     9a10208       two ECOs, --record  +0.110  0       +0.085  \-        0    1,144,348   clock_tree_power.rst
 release-3   9a10208       whole, --release    +0.110  0       +0.085  \-        0    1,144,348   clock_tree_power.rst
+route-6     0c086da       repair at GRT, GDS  -0.202  -0.56   \-      0         0    \-          correlation.rst
 state-1.1   9a10208       power by state      \-      \-      \-      \-        \-   \-          power_states.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
@@ -84,4 +85,6 @@ in one ECO round on a copy. route-5 is ``make eco`` with the sized leaf
 trees on the release 1.0 placement; its slack is the first ECO round's
 reading of the routed base on sign-off's extraction. final-6 is
 ``make signoff SIGNOFF_FLAGS=--record`` on it, release-3 the release run on
-the same database, and state-1.1 the power by state on it.
+the same database, and state-1.1 the power by state on it. route-6 repeats
+route-5 from its tree with the flow's repair on global-routing parasitics;
+its slack is sign-off's extraction of the routed database before any ECO.

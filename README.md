@@ -160,13 +160,14 @@ Open and known weaknesses:
   runs/regions.rst) cost 13.5% of wire and 0.5 ns of setup at placement, so
   they are not in the flow. Moving the cross-spectrum banks, which needs a
   design review of the changed floorplan, was not tried.
-* The flow still repairs on placement estimates and not after global
-  routing. The worst endpoints of the routed base (u_xspec.bank_done to
-  u_estimator.x, round bank 1) read +1.08 ns after the tree, -0.74 ns at
+* The flow of release 1.1 still repairs on placement estimates and not after
+  global routing. The worst endpoints of its routed base (u_xspec.bank_done
+  to u_estimator.x, round bank 1) read +1.08 ns after the tree, -0.74 ns at
   global routing and -0.94 ns at sign-off (runs/correlation.rst). An RC fit
-  to sign-off's slow corner did not make the estimates pessimistic, and the
-  repair after global routing was not run, so the two ECO rounds still close
-  these paths.
+  to sign-off's slow corner did not make the estimates pessimistic. A trial
+  with the repair after global routing (route-6) left -0.20 ns on 4 endpoints
+  at sign-off instead of -0.94 ns on 25, but it has not been through the ECO
+  or sign-off, so it is not in the flow yet.
 * The ECO now puts a clock buffer at the west end of an SRAM that is flush
   with the core's east edge; the release 1.1 build needed none there, so this
   branch has not been exercised.
