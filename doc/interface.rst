@@ -109,24 +109,25 @@ latency. All spectrum outputs are 0 whenever spec_valid is 0.
 
 Registers have a 16-bit word address and 32-bit data. They are listed below.
 
-================  ===========  ============  ==========  ===============================================================
-Address           Name         Access        Reset       Content
-================  ===========  ============  ==========  ===============================================================
-0x0000            ID           RO            0x53425331  block identifier
-0x0001            MODE         RW            0           [1:0] requested mode, 0 STANDBY, 1 RUN, 2 HOLD, 3 taken as HOLD
-0x0002            STATUS       RO, W1C       0           fields below
-0x0003            LOOP_CTRL    RW            0           [0] loop closed, [6:4] LOOP_SHIFT
-0x0004            DELAY        RW            512         [9:0] Q delay in 1/64 sample, reads back the delay in effect
-0x0005            INT_FRAMES   RW            1           [9:0] frames per integration M, 0 means 1,024
-0x0006            WAIT_FRAMES  RW            0           [7:0] frame boundaries to wait after a load
-0x0007            THRESHOLD    RW            0x00001000  [31:0] least summed weight for a load
-0x0008            BAD_FRAMES   RO, W clears  0           [15:0] bad frames, saturating at 0xFFFF
-0x0009            LOOP_MEAN    RO            0           [15:0] mean of the last fit that passed THRESHOLD, signed
-0x000A            LOOP_WEIGHT  RO            0           [31:0] SW of the last fit, saturated to 32 bits
-0x000B            LOAD_COUNT   RO            0           [15:0] delay loads applied, wrapping
-0x1000 to 0x107F  COEF         RW            undefined   coefficient table, half-words
-0x2000 to 0x20FF  GAIN         RW            undefined   sideband gain table
-================  ===========  ============  ==========  ===============================================================
+================  ============  ============  ==========  ===============================================================
+Address           Name          Access        Reset       Content
+================  ============  ============  ==========  ===============================================================
+0x0000            ID            RO            0x53425331  block identifier
+0x0001            MODE          RW            0           [1:0] requested mode, 0 STANDBY, 1 RUN, 2 HOLD, 3 taken as HOLD
+0x0002            STATUS        RO, W1C       0           fields below
+0x0003            LOOP_CTRL     RW            0           [0] loop closed, [6:4] LOOP_SHIFT
+0x0004            DELAY         RW            512         [9:0] Q delay in 1/64 sample, reads back the delay in effect
+0x0005            INT_FRAMES    RW            1           [9:0] frames per integration M, 0 means 1,024
+0x0006            WAIT_FRAMES   RW            0           [7:0] frame boundaries to wait after a load
+0x0007            THRESHOLD     RW            0x00001000  [31:0] least summed weight for a load
+0x0008            BAD_FRAMES    RO, W clears  0           [15:0] bad frames, saturating at 0xFFFF
+0x0009            LOOP_MEAN     RO            0           [15:0] mean of the last fit that passed THRESHOLD, signed
+0x000A            LOOP_WEIGHT   RO            0           [31:0] SW of the last fit, saturated to 32 bits
+0x000B            LOAD_COUNT    RO            0           [15:0] delay loads applied, wrapping
+0x000C            DELAY_WINDOW  RW            0x03FF0000  [9:0] lower bound, [25:16] upper bound of closed-loop loads
+0x1000 to 0x107F  COEF          RW            undefined   coefficient table, half-words
+0x2000 to 0x20FF  GAIN          RW            undefined   sideband gain table
+================  ============  ============  ==========  ===============================================================
 
 The fields of STATUS are listed below.
 
@@ -137,6 +138,7 @@ Bits  Field       Meaning
 2     low weight  1 when the last fit fell below THRESHOLD, 0 after a fit that passed
 3     saturated   sticky, set by a clamp in the cross-spectrum sums, cleared by writing 1
 5:4   loop phase  0 WAIT or idle, 1 INTEGRATE, 2 FIT, 3 LOAD
+6     window      sticky, set by a fit limited by DELAY_WINDOW, cleared by writing 1
 ====  ==========  =======================================================================
 
 The access rules are as follows:
@@ -144,7 +146,10 @@ The access rules are as follows:
 * Bits not listed read 0, and writes to them are ignored.
 * An address outside the map returns BAD_ADDRESS and has no effect, and so does
   a write to ID, LOOP_MEAN, LOOP_WEIGHT or LOAD_COUNT.
-* A write to STATUS clears bit 3 if data bit 3 is 1 and ignores the other bits.
+* A write to STATUS clears bit 3 if data bit 3 is 1, and bit 6 if data bit 6 is
+  1, and ignores the other bits.
+* DELAY_WINDOW reads back the two fields written. A lower bound above the
+  upper bound is accepted, and a passing fit then loads nothing.
   A write to BAD_FRAMES clears it whatever the data.
 * MODE reads back the two bits written. A written 3 reads 3 and acts as HOLD.
 * DELAY reads back the delay in effect, which changes when a load is applied,
@@ -279,7 +284,8 @@ returns the delay in effect. Registers that the block updates return the value
 in the clk_smp cycle in which the read is executed.
 
 A saturation in the same cycle as a write of 1 to STATUS bit 3 leaves the bit
-set. A bad frame in the same cycle as a write to BAD_FRAMES is not counted, and
+set, and so does a limited fit in the same cycle as a write of 1 to STATUS
+bit 6. A bad frame in the same cycle as a write to BAD_FRAMES is not counted, and
 the count is 0.
 
 7.4 Delay Writes and Loads
@@ -293,6 +299,13 @@ the front clock is stopped, a DELAY write is kept and loaded once the front
 clock runs again. When the loop is closed a DELAY write returns OK and is
 ignored. Changes of the loop settings take effect at the points given in
 marseille-sbs Block Specification, section 7.
+
+DELAY_WINDOW limits only the estimator's loads. A DELAY write with the loop
+open is loaded as written, even outside the window, and the next closed-loop
+load brings such a delay to the nearer bound. A DELAY_WINDOW write during a
+FIT is accepted at once and read back, and it takes effect at the start of the
+next FIT. The cases are listed in marseille-sbs Block Specification,
+section 7.1.
 
 7.5 Mode Changes
 ----------------

@@ -348,7 +348,17 @@ with low weight. Otherwise::
 
     mean       = SE / SW               (truncated toward zero, 16 bits signed)
     correction = mean >>> (3 + LOOP_SHIFT)
-    new_delay  = clamp(delay - correction, 0, 1023)
+    target     = delay - correction    (signed)
+    new_delay  = clamp(target, lower, upper)
+    limited    = target < lower or target > upper
+
+lower and upper are the bounds of DELAY_WINDOW, which release 1.2 adds. Their
+reset values of 0 and 1,023 give the clamp of release 1.1, so a block that
+never writes DELAY_WINDOW behaves exactly as before. A fit with limited = 1
+loads the bound and sets STATUS bit 6. If lower is above upper, a fit that
+passes THRESHOLD loads nothing, sets STATUS bit 6 and ends as a fit with low
+weight does, except that LOOP_MEAN is updated and STATUS bit 2 is cleared as
+for any passing fit.
 
 A delay of Q behind I by tau samples turns the phase by 2 pi tau / 256 from bin
 to bin, so mean = 512 tau, and the new delay reduces the lag of Q. Doubling the
@@ -598,9 +608,14 @@ only part of the time. The estimator reads the completed bank only after its
 last write-back, and the next integration uses the other bank.
 
 INT_FRAMES is taken at the start of each integration, WAIT_FRAMES at the start
-of each WAIT, and THRESHOLD and LOOP_SHIFT at the start of each FIT. With
-LOOP_SHIFT = 0 a fit corrects the whole measured error in one load, since a lag
-of tau samples gives a correction of 64 tau steps. Each further step of
+of each WAIT, and DELAY_WINDOW at the start of each FIT. THRESHOLD is read
+when the FIT has summed its weight, and LOOP_SHIFT when it forms the
+correction, about 4,500 cycles after the start, so a write during a FIT can
+still reach that FIT. They should be written while the loop is open or in
+WAIT.
+
+With LOOP_SHIFT = 0 a fit corrects the whole measured error in one load, since
+a lag of tau samples gives a correction of 64 tau steps. Each further step of
 LOOP_SHIFT halves the fraction corrected.
 
 The loop stops when LOOP_CTRL.closed is cleared or the state leaves RUN.
@@ -610,6 +625,38 @@ and a load already handed to u_fir is applied. When the loop is open the delay
 comes from the DELAY register, and each DELAY write loads it at the next frame
 start of the FIR. A closed loop starts with INTEGRATE once any pending load has
 been applied.
+
+7.1 Delay Window
+----------------
+
+The delay estimate is unambiguous only for lags under 64 samples, and with
+LOOP_SHIFT = 0 one fit can move the Q delay across its whole range. A fit over
+an integration disturbed by interference, or over a weak calibration signal,
+can therefore throw the delay far from its calibrated value. Release 1.2 adds
+DELAY_WINDOW, which confines the loop's loads to a window around the
+calibrated delay. The window is normally set a few samples either side of the
+delay that an open-loop calibration found. The outcome of each case is listed
+below.
+
+==============================================  ===========================================================================
+Case                                            Outcome
+==============================================  ===========================================================================
+lower <= target <= upper                        target is loaded, STATUS bit 6 unchanged
+target < lower or target > upper                the nearer bound is loaded, STATUS bit 6 set, the load counts in LOAD_COUNT
+lower > upper, fit passes THRESHOLD             nothing is loaded, STATUS bit 6 set, LOOP_MEAN updated, next phase WAIT
+fit with low weight                             nothing is loaded, window not compared, STATUS bit 6 unchanged
+DELAY_WINDOW written during a FIT               the FIT uses the window taken at its start, the next FIT the new one
+loop opened during a FIT that is limited        the FIT completes, sets STATUS bit 6 and loads nothing
+DELAY written with the loop open                loaded as written, even outside the window
+delay outside the window when the loop closes   the next closed-loop load is clamped, so it brings the delay to the nearer bound
+reset of the clk_smp domain                     window returns to 0 and 1,023, STATUS bit 6 cleared
+==============================================  ===========================================================================
+
+STATUS bit 6 is sticky and is cleared by writing 1 to it. A fit that sets it
+in the same cycle as such a write leaves it set. The window applies only to
+loads from the estimator, and the fit is compared with target, not with the
+delay in effect, so a window that does not contain the current delay still
+limits the first load to its nearer bound.
 
 =====================
 8. Calibration Signal
@@ -777,22 +824,22 @@ that pair's logic. No macro row crosses the core, and the north pin span stays
 free of macros. The floorplan follows the data flow in a U, down the west half
 and back up the east. Coordinates are approximate, in core um.
 
-============================================  ==========================================================================================================================================
-Area                                          Contents
-============================================  ==========================================================================================================================================
-north-west corner, x 0 to 784, y 1,045 to 1,376coefficient table (R0, flush north) with u_fir and the coefficient loader below it; stage-1 delay (R0, flush west) 130 um lower, FFT stage 1 below its pins
-north, west of the middle                     sample_* pins and port registers, u_ingress and u_fir below
-north, middle (x about 880)                   clk_smp, clk_scan and rst_smp_n pins, trunk root, u_regs, u_power
-north, east of the middle                     spec_* pins and port registers
-west half, below the stage-1 delay            FFT stages 2 to 8 flowing south (front)
-south centre, x 370 to 1,154, y 0 to 340      cross-spectrum banks as a facing pair, accumulator in the channel, open to the east
-south-east, x 1,273 to 1,690, y 0 to 340      reorder banks as a facing pair, reorder logic and u_pair in the channel, open to the west
-between the south towers, x 1,154 to 1,273    gap joining both channels and the core above, spectral gate
-east edge, y about 360 to 480                 gain table (MX, flush east), u_combiner above it, output pipeline north to the spec_* port registers
-centre                                        u_estimator, u_ring beside u_regs
-west edge, y 500 to 800                       ring input, reset and scan input pins
-east edge, y 600 to 800                       ring output and scan output pins, clear of all macros
-============================================  ==========================================================================================================================================
+===============================================  ===========================================================================================================================================================
+Area                                             Contents
+===============================================  ===========================================================================================================================================================
+north-west corner, x 0 to 784, y 1,045 to 1,376  coefficient table (R0, flush north) with u_fir and the coefficient loader below it; stage-1 delay (R0, flush west) 130 um lower, FFT stage 1 below its pins
+north, west of the middle                        sample_* pins and port registers, u_ingress and u_fir below
+north, middle (x about 880)                      clk_smp, clk_scan and rst_smp_n pins, trunk root, u_regs, u_power
+north, east of the middle                        spec_* pins and port registers
+west half, below the stage-1 delay               FFT stages 2 to 8 flowing south (front)
+south centre, x 370 to 1,154, y 0 to 340         cross-spectrum banks as a facing pair, accumulator in the channel, open to the east
+south-east, x 1,273 to 1,690, y 0 to 340         reorder banks as a facing pair, reorder logic and u_pair in the channel, open to the west
+between the south towers, x 1,154 to 1,273       gap joining both channels and the core above, spectral gate
+east edge, y about 360 to 480                    gain table (MX, flush east), u_combiner above it, output pipeline north to the spec_* port registers
+centre                                           u_estimator, u_ring beside u_regs
+west edge, y 500 to 800                          ring input, reset and scan input pins
+east edge, y 600 to 800                          ring output and scan output pins, clear of all macros
+===============================================  ===========================================================================================================================================================
 
 The north-west corner was first a facing pair, the stage-1 delay flush north
 over the coefficient table, with FFT stage 1 and the coefficient loader in the
