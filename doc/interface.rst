@@ -148,9 +148,10 @@ The access rules are as follows:
   a write to ID, LOOP_MEAN, LOOP_WEIGHT or LOAD_COUNT.
 * A write to STATUS clears bit 3 if data bit 3 is 1, and bit 6 if data bit 6 is
   1, and ignores the other bits.
-* DELAY_WINDOW reads back the two fields written. A lower bound above the
-  upper bound is accepted, and a passing fit then loads nothing.
   A write to BAD_FRAMES clears it whatever the data.
+* DELAY_WINDOW reads back the two fields written, and its other bits read 0.
+  Both bounds are unsigned. A lower bound above the upper bound is accepted,
+  and a passing fit then loads nothing.
 * MODE reads back the two bits written. A written 3 reads 3 and acts as HOLD.
 * DELAY reads back the delay in effect, which changes when a load is applied,
   not when the register is written.
@@ -301,10 +302,12 @@ ignored. Changes of the loop settings take effect at the points given in
 marseille-sbs Block Specification, section 7.
 
 DELAY_WINDOW limits only the estimator's loads. A DELAY write with the loop
-open is loaded as written, even outside the window, and the next closed-loop
-load brings such a delay to the nearer bound. A DELAY_WINDOW write during a
-FIT is accepted at once and read back, and it takes effect at the start of the
-next FIT. The cases are listed in marseille-sbs Block Specification,
+open is loaded as written, even outside the window. Once the loop is closed,
+each load is clamped to the window, so a fit whose target lies outside it
+loads the bound nearer to the target. A DELAY_WINDOW write during a FIT is
+accepted at once and read back, and it takes effect at the start of the next
+FIT. Whether a write executed in the cycle in which a FIT starts reaches that
+FIT is free. The cases are listed in marseille-sbs Block Specification,
 section 7.1.
 
 7.5 Mode Changes

@@ -352,13 +352,22 @@ with low weight. Otherwise::
     new_delay  = clamp(target, lower, upper)
     limited    = target < lower or target > upper
 
-lower and upper are the bounds of DELAY_WINDOW, which release 1.2 adds. Their
-reset values of 0 and 1,023 give the clamp of release 1.1, so a block that
-never writes DELAY_WINDOW behaves exactly as before. A fit with limited = 1
-loads the bound and sets STATUS bit 6. If lower is above upper, a fit that
-passes THRESHOLD loads nothing, sets STATUS bit 6 and ends as a fit with low
-weight does, except that LOOP_MEAN is updated and STATUS bit 2 is cleared as
-for any passing fit.
+lower and upper are the unsigned bounds of DELAY_WINDOW, which release 1.2
+adds. delay is the delay in effect when the fit forms its correction, and
+target ranges from -4,095 to 5,119, so it is computed without wrapping in at
+least 14 bits. The reset bounds of 0 and 1,023 give the clamp of release 1.1,
+so a block that never writes DELAY_WINDOW loads the same delays as before. It
+can still see STATUS bit 6, which a target below 0 or above 1,023 sets. A fit
+with limited = 1 loads the bound nearer to target and sets STATUS bit 6. If
+lower is above upper, a fit that passes THRESHOLD loads nothing, sets STATUS
+bit 6 and ends as a fit with low weight does, except that LOOP_MEAN is updated
+and STATUS bit 2 is cleared as for any passing fit.
+
+Because the arithmetic shift rounds toward minus infinity, a mean of -1 gives
+a correction of -1 at every LOOP_SHIFT, while a positive mean gives 0 up to
+2^(3 + LOOP_SHIFT) - 1. A loop that has settled at the upper bound therefore
+sets STATUS bit 6 on about half of its fits from noise alone, and one settled
+at the lower bound far less often.
 
 A delay of Q behind I by tau samples turns the phase by 2 pi tau / 256 from bin
 to bin, so mean = 512 tau, and the new delay reduces the lag of Q. Doubling the
@@ -594,7 +603,7 @@ listed below. STATUS bits 5:4 show the phase.
 Phase      Code  Work                                                           Ends
 =========  ====  =============================================================  ==============================================================
 INTEGRATE  1     u_xspec admits good frames of the current epoch into one bank  M-th admitted frame written back
-FIT        2     u_estimator reads that bank and computes a new delay           LOAD, or WAIT on low weight
+FIT        2     u_estimator reads that bank and computes a new delay           LOAD, or WAIT on low weight or lower above upper
 LOAD       3     u_fir loads the new delay                                      load applied at a frame start
 WAIT       0     no work                                                        WAIT_FRAMES frame boundaries, then INTEGRATE on the other bank
 =========  ====  =============================================================  ==============================================================
@@ -642,21 +651,23 @@ below.
 Case                                            Outcome
 ==============================================  ===========================================================================
 lower <= target <= upper                        target is loaded, STATUS bit 6 unchanged
-target < lower or target > upper                the nearer bound is loaded, STATUS bit 6 set, the load counts in LOAD_COUNT
+lower <= upper, target outside the window       the bound nearer to target is loaded, STATUS bit 6 set, the load counts in LOAD_COUNT
 lower > upper, fit passes THRESHOLD             nothing is loaded, STATUS bit 6 set, LOOP_MEAN updated, next phase WAIT
 fit with low weight                             nothing is loaded, window not compared, STATUS bit 6 unchanged
 DELAY_WINDOW written during a FIT               the FIT uses the window taken at its start, the next FIT the new one
 loop opened during a FIT that is limited        the FIT completes, sets STATUS bit 6 and loads nothing
 DELAY written with the loop open                loaded as written, even outside the window
-delay outside the window when the loop closes   the next closed-loop load is clamped, so it brings the delay to the nearer bound
+delay outside the window when the loop closes   each later load is clamped, and a target inside the window is loaded as it is
 reset of the clk_smp domain                     window returns to 0 and 1,023, STATUS bit 6 cleared
 ==============================================  ===========================================================================
 
-STATUS bit 6 is sticky and is cleared by writing 1 to it. A fit that sets it
-in the same cycle as such a write leaves it set. The window applies only to
-loads from the estimator, and the fit is compared with target, not with the
-delay in effect, so a window that does not contain the current delay still
-limits the first load to its nearer bound.
+STATUS bit 6 is sticky and is cleared by writing 1 to it. It is set in the
+clk_smp cycle in which the loop phase leaves FIT, one cycle after LOOP_MEAN
+and STATUS bit 2 are updated, and a fit that sets it in the same cycle as a
+clearing write leaves it set. The window applies only to loads from the
+estimator. The fit compares target with the window, not the delay in effect,
+so a window that does not contain the current delay limits a load only when
+target also lies outside it.
 
 =====================
 8. Calibration Signal
