@@ -15,7 +15,8 @@ REPORTS    = $(WORK_HOME)/reports/ihp-sg13g2/sbs_top/$(FLOW_VARIANT)
 CTS_TCL    = $(addprefix $(ROOT)/flow/,trunk.tcl clock_macro_split.tcl clock_sizing.tcl trunk_balance.tcl ring_balance.tcl cts_post.tcl)
 ROUTE_TCL  = $(addprefix $(ROOT)/flow/,fastroute.tcl global_route_post.tcl)
 ECO_TCL    = $(addprefix $(ROOT)/flow/,eco.tcl clock_macro_split.tcl)
-REPORT_TCL = $(addprefix $(ROOT)/flow/,eco_balance.tcl decap.tcl trunk_report.tcl clock_power.tcl correlation.tcl layer_rc.tcl regions.tcl)
+REPORT_TCL = $(addprefix $(ROOT)/flow/,eco_balance.tcl decap.tcl trunk_report.tcl clock_power.tcl correlation.tcl layer_rc.tcl regions.tcl \
+               eco_function.tcl eco_timing.tcl)
 SETTINGS   = $(ROOT)/flow/config.mk $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(REPORT_TCL),$(wildcard $(ROOT)/flow/*.tcl)) $(ROOT)/constraints/func.sdc $(ROOT)/constraints/flow.sdc
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -168,6 +169,80 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(ECO_TCL) $(BASE_SPEF)/repor
 
 $(ECO2_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(ECO_TCL) $(ROOT)/flow/eco_balance.tcl $(ROOT)/flow/decap.tcl $(ECO_SPEF)/report.json
 	$(call eco_round,$(ECO2_VARIANT),$(ECO_RESULTS)/6_final.odb,$(ECO_SPEF),SBS_ECO_BALANCE=1 SBS_DECAP_TCL=$(ROOT)/flow/decap.tcl)
+
+# ----------------------------------------------------------------------------
+# Release 1.2: functional ECO
+# ----------------------------------------------------------------------------
+# The patches in eco/ are applied to a copy of the project in ECO_COPY, whose
+# model writes its own vectors. The copy's build folder holds its synthesis
+# and sign-off output and reaches this flow's work folder by a link, and its
+# sign-off runs from the copy's root.
+ECO_COPY     ?= $(BUILD)/eco/src
+ECO_PATCHES   = $(addprefix $(ROOT)/eco/,rtl.patch model.patch tb.patch)
+ECO_SOURCES   = $(addprefix $(ROOT)/,$(RTL) design.json) $(wildcard $(ROOT)/tb/*.sv $(ROOT)/model/*.py) \
+                $(ROOT)/flow/synth.tcl $(ROOT)/flow/netlist_names.py
+ECO_NETLIST   = $(ECO_COPY)/build/synth/sbs_top.v
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_COPY)/.patched
+
+$(ECO_COPY)/.patched: $(ECO_PATCHES) $(ECO_SOURCES)
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)/build/signoff
+	rsync -a --exclude /build --exclude /.git --exclude /.ci $(ROOT)/ $(ECO_COPY)/
+	ln -s ../../../flow $(ECO_COPY)/build/flow
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_COPY) -p1 --no-backup-if-mismatch <$$patch || exit 1; done
+	cd $(ECO_COPY) && python3 model/gen_vectors.py --out tests/cases >build/gen_vectors.log
+	touch $@
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_COPY)/.patched
+	$(MAKE) --no-print-directory -C $(ECO_COPY) synth BUILD=$(ECO_COPY)/build
+
+# Registers whose cones changed, against the netlist of release 1.1. Cones
+# that pass through the units named here are proved equal or patched.
+ECO_UNITS     = u_regs,u_estimator
+ECO_PATCH_TCL = $(BUILD)/eco/patch.tcl
+
+# The patch keeps its date when a new copy gives the same one, so that the
+# ECO's database is not built again
+$(ECO_PATCH_TCL): $(NETLIST) $(ECO_NETLIST) $(ROOT)/flow/eco_patch.py
+	python3 $(ROOT)/flow/eco_patch.py $(NETLIST) $(ECO_NETLIST) $@.new $(BUILD)/eco/patch.txt $(ECO_UNITS)
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Functional round on release 1.1's final database, then timing repair on
+# sign-off's extraction of it. Each writes 6_1_fill.odb of its own variant.
+WINDOW_VARIANT   ?= $(FLOW_VARIANT)_window
+WINDOW2_VARIANT  ?= $(FLOW_VARIANT)_window2
+WINDOW_RESULTS    = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(WINDOW_VARIANT)
+WINDOW2_RESULTS   = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(WINDOW2_VARIANT)
+WINDOW_SPEF       = $(ECO_COPY)/build/signoff/$(WINDOW_VARIANT)
+ECO_SIGNOFF       = rsync -a $(ROOT)/signoff/ $(ECO_COPY)/signoff/ && rsync -a $(ROOT)/runs/ $(ECO_COPY)/runs/ && \
+                    cd $(ECO_COPY) && signoff run signoff/sbs_eco.toml
+
+.PHONY: eco-window
+
+eco-window: $(WINDOW2_RESULTS)/6_final.gds
+
+$(WINDOW_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.gds $(ECO_PATCH_TCL) $(ROOT)/flow/eco_function.tcl
+	mkdir -p $(WINDOW_RESULTS)
+	SBS_ECO_SOURCE=$(ECO2_RESULTS)/6_final.odb SBS_ECO_SDC=$(RESULTS)/5_route.sdc SBS_ECO_PATCH=$(ECO_PATCH_TCL) \
+	    SBS_ECO_CHAINS=$(RESULTS)/scan_chains.txt SBS_DECAP_TCL=$(ROOT)/flow/decap.tcl \
+	    $(ORFS) FLOW_VARIANT=$(WINDOW_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco_function
+	$(ORFS) FLOW_VARIANT=$(WINDOW_VARIANT) do-6_report do-gds
+
+$(WINDOW_SPEF)/report.json: $(WINDOW_RESULTS)/6_final.gds $(ECO_COPY)/.patched
+	$(ECO_SIGNOFF) --only parasitics -D variant=$(WINDOW_VARIANT) -j 8 --out build/signoff/$(WINDOW_VARIANT)
+
+$(WINDOW2_RESULTS)/6_final.gds: $(WINDOW_SPEF)/report.json $(ROOT)/flow/eco_timing.tcl
+	mkdir -p $(WINDOW2_RESULTS)
+	cp $(WINDOW_RESULTS)/scan_chains.txt $(WINDOW2_RESULTS)/scan_chains.txt
+	SBS_ECO_SOURCE=$(WINDOW_RESULTS)/6_final.odb SBS_ECO_SDC=$(RESULTS)/5_route.sdc \
+	    SBS_ECO_SPEF='$(WINDOW_SPEF)/parasitics/%s_*.spef' SBS_ECO_FROZEN=$(WINDOW_RESULTS)/frozen_cells.txt \
+	    $(ORFS) FLOW_VARIANT=$(WINDOW2_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
+	$(ORFS) FLOW_VARIANT=$(WINDOW2_VARIANT) do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Sign-off

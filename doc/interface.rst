@@ -147,8 +147,8 @@ The access rules are as follows:
 * An address outside the map returns BAD_ADDRESS and has no effect, and so does
   a write to ID, LOOP_MEAN, LOOP_WEIGHT or LOAD_COUNT.
 * A write to STATUS clears bit 3 if data bit 3 is 1, and bit 6 if data bit 6 is
-  1, and ignores the other bits.
-  A write to BAD_FRAMES clears it whatever the data.
+  1, and ignores the other bits. A write to BAD_FRAMES clears it whatever the
+  data.
 * DELAY_WINDOW reads back the two fields written, and its other bits read 0.
   Both bounds are unsigned. A lower bound above the upper bound is accepted,
   and a passing fit then loads nothing.

@@ -1,0 +1,613 @@
+# ============================================================================
+# eco_function.tcl  Functional patch on the routed database
+# ============================================================================
+# Run by the flow's run target in its own variant, with SBS_ECO_SOURCE (the
+# signed routed database), SBS_ECO_SDC, SBS_ECO_PATCH (flow/eco_patch.py's
+# output) and SBS_ECO_CHAINS (the source's scan chain lengths).
+set ::eco_dir [file dirname [file normalize [info script]]]
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(SBS_ECO_SOURCE)
+read_sdc $::env(SBS_ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+source $::env(SBS_ECO_PATCH)
+
+# ----------------------------------------------------------------------------
+# Start state
+# ----------------------------------------------------------------------------
+# Nets whose pins change, or whose cells move, lose their wires and are
+# routed again. Every other wire stays as signed.
+proc ::eco_signature {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    lappend pins "[$inst getName]/[[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set ::before([$net getName]) [::eco_signature $net]
+}
+# The timing round holds every cell of the signed database but its fill
+set handle [open $::env(RESULTS_DIR)/frozen_cells.txt w]
+foreach inst [$block getInsts] {
+  set ::start_status([$inst getName]) [$inst getPlacementStatus]
+  if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    puts $handle [$inst getName]
+  }
+}
+close $handle
+
+if {[llength $::eco_removed]} {
+  utl::error FLW 60 "ECO: registers removed by the patch are not supported: $::eco_removed"
+}
+
+# Fill goes now; decoupling cells go only where the new cells need room
+set fill_masters {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    lappend fill_masters $inst
+  }
+}
+foreach inst $fill_masters {
+  odb::dbInst_destroy $inst
+}
+utl::info FLW 61 "ECO: [llength $fill_masters] fill cells removed"
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# References into the database
+# ----------------------------------------------------------------------------
+set ::new_cells {}
+set ::tie_count 0
+
+# The database keeps bus brackets of instance names escaped
+proc ::eco_find {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc ::eco_term {inst_name pin} {
+  set inst [::eco_find $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 62 "ECO: no cell $inst_name in the database"
+  }
+  set term [$inst findITerm $pin]
+  if {$term eq "NULL"} {
+    utl::error FLW 63 "ECO: no pin $pin on $inst_name"
+  }
+  return $term
+}
+
+proc ::eco_new_net {name} {
+  set name [string map {[ \\[ ] \\]} $name]
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+
+proc ::eco_cell {name master_name} {
+  set master [$::db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 64 "ECO: no master $master_name"
+  }
+  set inst [odb::dbInst_create $::block $master [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 65 "ECO: cell name $name is taken"
+  }
+  lappend ::new_cells $inst
+  return $inst
+}
+
+proc ::eco_connect {term net} {
+  if {$term eq "NULL" || $net eq "NULL" || $net eq ""} {
+    utl::error FLW 79 "ECO: no pin or net to connect ($term, $net)"
+  }
+  $term connect $net
+}
+
+# A reference is n:NET (a net of the patch), q:REGISTER (its output), p:PORT,
+# m:CELL/PIN (a macro output) or c:0 and c:1 (a tie cell of its own)
+proc ::eco_net {reference} {
+  set kind  [string range $reference 0 0]
+  set value [string range $reference 2 end]
+  switch -- $kind {
+    n {
+      return [::eco_new_net "eco_$value"]
+    }
+    q {
+      set term [::eco_term $value Q]
+      set net [$term getNet]
+      if {$net eq "NULL"} {
+        set net [::eco_new_net "eco_[[$term getInst] getName]_q"]
+        $term connect $net
+      }
+      return $net
+    }
+    p {
+      set bterm [$::block findBTerm $value]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 66 "ECO: no port $value"
+      }
+      return [$bterm getNet]
+    }
+    m {
+      set parts [split $value /]
+      return [[::eco_term [join [lrange $parts 0 end-1] /] [lindex $parts end]] getNet]
+    }
+    c {
+      incr ::tie_count
+      set cell [::eco_cell "eco_tie_$::tie_count" [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+      set net [::eco_new_net "eco_tie_net_$::tie_count"]
+      ::eco_connect [$cell findITerm [expr {$value ? "L_HI" : "L_LO"}]] $net
+      return $net
+    }
+  }
+  utl::error FLW 67 "ECO: reference $reference not understood"
+}
+
+# ----------------------------------------------------------------------------
+# Patched cones
+# ----------------------------------------------------------------------------
+set dead_nets {}
+foreach {register reference} $::eco_changed {
+  set term [::eco_term $register D]
+  lappend dead_nets [[$term getNet] getName]
+  $term disconnect
+  ::eco_connect $term [::eco_net $reference]
+}
+
+foreach {name master terms} $::eco_gates {
+  set inst [::eco_cell "eco_$name" $master]
+  foreach {pin reference} $terms {
+    ::eco_connect [$inst findITerm $pin] [::eco_net $reference]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# New registers
+# ----------------------------------------------------------------------------
+# Each takes the scan twin of its flop. A register behind a new fine-grain
+# clock gate in the patch gets a hold multiplexer instead, so that it hangs
+# on a leaf of its region's tree.
+set new_registers {}
+foreach {name master data output enable clock reset} $::eco_added {
+  regsub {^sg13g2_dfrbpq} $master sg13g2_sdfrbpq scan_master
+  set inst [::eco_cell $name $scan_master]
+  set q_net [::eco_new_net "eco_$output"]
+  ::eco_connect [$inst findITerm Q] $q_net
+  if {$enable eq ""} {
+    ::eco_connect [$inst findITerm D] [::eco_net $data]
+  } else {
+    set hold [::eco_cell "eco_hold_[llength $new_registers]" sg13g2_mux2_1]
+    ::eco_connect [$hold findITerm A0] $q_net
+    ::eco_connect [$hold findITerm A1] [::eco_net $data]
+    ::eco_connect [$hold findITerm S] [::eco_net $enable]
+    set hold_net [::eco_new_net "eco_hold_net_[llength $new_registers]"]
+    ::eco_connect [$hold findITerm X] $hold_net
+    ::eco_connect [$inst findITerm D] $hold_net
+  }
+  lappend new_registers [list $inst $clock $reset]
+}
+
+# ----------------------------------------------------------------------------
+# Dead logic
+# ----------------------------------------------------------------------------
+# A cell whose outputs reach nothing but antenna diodes is removed, with the
+# diodes, and its inputs are checked in turn. Registers, macros, clock cells
+# and ports are never swept.
+set removed_cells {}
+while {[llength $dead_nets]} {
+  set net [$block findNet [lindex $dead_nets 0]]
+  set dead_nets [lrange $dead_nets 1 end]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  set diodes {}
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } elseif {[$master getName] eq "sg13g2_antennanp"} {
+      lappend diodes [$term getInst]
+    } else {
+      lappend loads $term
+    }
+  }
+  if {[llength $loads] || $driver eq ""} {
+    continue
+  }
+  set driver_master [[$driver getMaster] getName]
+  if {[[$driver getMaster] isBlock] || [regexp {dfrbp|dllrq|slgcp} $driver_master]} {
+    continue
+  }
+  foreach term [$driver getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      lappend dead_nets [[$term getNet] getName]
+    }
+  }
+  foreach inst [concat [list $driver] $diodes] {
+    lappend removed_cells [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+}
+utl::info FLW 68 "ECO: [llength $removed_cells] dead cells removed"
+
+# ----------------------------------------------------------------------------
+# Places of the new cells
+# ----------------------------------------------------------------------------
+# Each new cell starts at the mean place of the cells it connects to. Cells
+# joined only to new cells take their neighbours' places in later passes.
+proc ::eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach inst $::new_cells {
+  set ::placed_at($inst) ""
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  set open 0
+  foreach inst $::new_cells {
+    set xs {}
+    set ys {}
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[info exists ::placed_at($neighbour)]} {
+          if {$::placed_at($neighbour) eq ""} {
+            continue
+          }
+          lassign $::placed_at($neighbour) x y
+        } elseif {[[$neighbour getMaster] isBlock]} {
+          lassign [::eco_centre $neighbour] x y
+        } else {
+          lassign [$neighbour getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs]} {
+      set ::placed_at($inst) [list [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                 [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    } else {
+      incr open
+    }
+  }
+  if {$open == 0} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock, reset and scan of new registers
+# ----------------------------------------------------------------------------
+# The leaf is the nearest one, by its driver, that clocks registers of the
+# same region clock in the patch and has fewer sinks than the kit's fanout
+# limit of 8, which holds on clock nets too.
+foreach {name clock reset} $::eco_domains {
+  lappend ::domain_members($clock) $name
+  set ::register_reset($name) $reset
+}
+
+proc ::eco_sinks {net} {
+  set count 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set chain_inserts {}
+foreach entry $new_registers {
+  lassign $entry inst clock reset
+  lassign $::placed_at($inst) x y
+  if {![info exists ::domain_members($clock)]} {
+    utl::error FLW 69 "ECO: no register of the patch's clock $clock is in the database"
+  }
+  set leaves [dict create]
+  foreach member $::domain_members($clock) {
+    set other [::eco_find $member]
+    if {$other eq "NULL" || $::register_reset($member) ne $reset} {
+      continue
+    }
+    set leaf [[$other findITerm CLK] getNet]
+    if {[dict exists $leaves $leaf]} {
+      continue
+    }
+    set driver ""
+    foreach term [$leaf getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] lx ly
+    dict set leaves $leaf [list [expr {abs($lx - $x) + abs($ly - $y)}] $other]
+  }
+  set best ""
+  dict for {leaf entry} $leaves {
+    lassign $entry distance other
+    if {[::eco_sinks $leaf] < 8 && ($best eq "" || $distance < $best_distance)} {
+      set best $leaf
+      set best_distance $distance
+      set sibling $other
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 70 "ECO: no leaf of clock $clock with a free sink for [$inst getName]"
+  }
+  ::eco_connect [$inst findITerm CLK] $best
+  ::eco_connect [$inst findITerm RESET_B] [[$sibling findITerm RESET_B] getNet]
+  ::eco_connect [$inst findITerm SCE] [[$sibling findITerm SCE] getNet]
+  utl::info FLW 71 [format "ECO: %s on leaf %s (%d sinks, driver %.0f um away), beside %s" [$inst getName] \
+    [$best getName] [::eco_sinks $best] [expr {double($best_distance) / $dbu}] [$sibling getName]]
+
+  # The chain goes on from a scan flop of the same leaf whose output drives
+  # the next scan input directly
+  set link ""
+  foreach term [$best getITerms] {
+    set other [$term getInst]
+    if {$other eq $inst || [[$term getMTerm] getName] ne "CLK" || [[$other getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}} {
+      continue
+    }
+    set q_net [[$other findITerm Q] getNet]
+    if {$q_net eq "NULL"} {
+      continue
+    }
+    foreach load [$q_net getITerms] {
+      if {[[$load getMTerm] getName] eq "SCD"} {
+        set link $other
+        break
+      }
+    }
+    if {$link ne ""} {
+      break
+    }
+  }
+  if {$link eq ""} {
+    utl::error FLW 78 "ECO: no flop on leaf [$best getName] drives a scan input directly"
+  }
+  lappend chain_inserts [list $link $inst]
+}
+
+# Each new register joins the chain of its sibling, right after it. The
+# sibling's successor now takes the new register's output.
+set chain_lengths {}
+set handle [open $::env(SBS_ECO_CHAINS) r]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(\d+)\s+(\d+)\s+(\d+)} $line -> chain length lockups]} {
+    dict set chain_lengths $chain [list $length $lockups]
+  }
+}
+close $handle
+
+proc ::eco_chain_of {inst} {
+  # Follow Q through buffers to the next scan input, then on to scan_out
+  set current $inst
+  for {set step 0} {$step < 4000} {incr step} {
+    set net [[$current findITerm Q] getNet]
+    set next ""
+    set todo [list $net]
+    while {[llength $todo] && $next eq ""} {
+      set hop [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      foreach bterm [$hop getBTerms] {
+        if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
+          return $chain
+        }
+      }
+      foreach term [$hop getITerms] {
+        set name [[$term getMTerm] getName]
+        set master [[[$term getInst] getMaster] getName]
+        if {$name eq "SCD" || ($name eq "D" && [string match sg13g2_dllrq* $master])} {
+          set next [$term getInst]
+          break
+        }
+        if {$name eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+          lappend todo [[[$term getInst] findITerm X] getNet]
+        }
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set current $next
+  }
+  return ""
+}
+
+foreach insert $chain_inserts {
+  lassign $insert sibling inst
+  set scan_net [[$sibling findITerm Q] getNet]
+  set successor ""
+  foreach term [$scan_net getITerms] {
+    if {[[$term getMTerm] getName] eq "SCD"} {
+      set successor $term
+      break
+    }
+  }
+  set chain [::eco_chain_of $sibling]
+  if {$successor eq "" || $chain eq ""} {
+    utl::error FLW 72 "ECO: [$sibling getName] is not followed directly by a scan input"
+  }
+  $successor disconnect
+  ::eco_connect $successor [[$inst findITerm Q] getNet]
+  ::eco_connect [$inst findITerm SCD] $scan_net
+  lassign [dict get $chain_lengths $chain] length lockups
+  dict set chain_lengths $chain [list [expr {$length + 1}] $lockups]
+  utl::info FLW 73 "ECO: [$inst getName] joins chain $chain after [$sibling getName]"
+}
+
+set handle [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $handle "# chain length lockups"
+dict for {chain entry} $chain_lengths {
+  puts $handle "$chain [lindex $entry 0] [lindex $entry 1]"
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Decoupling cells within a few rows of each new cell's place are removed to
+# make room. Every start cell is locked while the new ones are legalised.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach_x [expr {12 * $dbu}]
+set reach_y [expr {2 * $row_height}]
+set removed_decaps {}
+foreach inst $::new_cells {
+  lassign $::placed_at($inst) x y
+  if {$x eq ""} {
+    utl::error FLW 74 "ECO: [$inst getName] has no placed neighbour"
+  }
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set boxes {}
+foreach inst $::new_cells {
+  lassign $::placed_at($inst) x y
+  lappend boxes [list [expr {$x - $reach_x}] [expr {$y - $reach_y}] [expr {$x + $reach_x}] [expr {$y + $reach_y}]]
+}
+foreach inst [$block getInsts] {
+  if {![string match decap_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] ix iy
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$ix >= $x0 && $ix <= $x1 && $iy >= $y0 && $iy <= $y1} {
+      lappend removed_decaps [$inst getName]
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+utl::info FLW 75 "ECO: [llength $removed_decaps] decoupling cells removed beside the new cells"
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[info exists ::start_status([$inst getName])]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus $::start_status([$inst getName])
+}
+check_placement -verbose
+
+set moved 0
+foreach inst $::new_cells {
+  lassign $::placed_at($inst) x y
+  lassign [$inst getLocation] nx ny
+  set moved [expr {max($moved, abs($nx - $x) + abs($ny - $y))}]
+}
+utl::info FLW 76 [format "ECO: %d cells added, largest legalisation move %.1f um" [llength $::new_cells] [expr {double($moved) / $dbu}]]
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+global_connect
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists ::before($name)] || $::before($name) ne [::eco_signature $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend touched $name
+  }
+}
+utl::info FLW 77 "ECO: [llength $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_function.rpt
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# Decaps fill the gaps that the new cells left. Names of removed decaps are
+# not reused, so that no start cell seems to have moved.
+set before_decap {}
+foreach inst [$block getInsts] {
+  lappend before_decap [$inst getName]
+}
+set before_decap [lsort $before_decap]
+if {[info exists ::env(SBS_DECAP_TCL)] && $::env(SBS_DECAP_TCL) ne ""} {
+  foreach name $removed_decaps {
+    odb::dbInst_create $block [$db findMaster sg13g2_fill_1] $name
+  }
+  source $::env(SBS_DECAP_TCL)
+  foreach name $removed_decaps {
+    set holder [$block findInst $name]
+    if {$holder ne "NULL" && [[$holder getMaster] getName] eq "sg13g2_fill_1"} {
+      odb::dbInst_destroy $holder
+    }
+  }
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_function_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_function_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+set handle [open $::env(REPORTS_DIR)/eco_function.rpt w]
+puts $handle "cells added   [llength $::new_cells]"
+puts $handle "cells removed [llength $removed_cells]"
+puts $handle "decaps removed [llength $removed_decaps]"
+puts $handle "nets routed again [llength $touched]"
+foreach name $removed_cells {
+  puts $handle "removed $name"
+}
+foreach name $removed_decaps {
+  puts $handle "decap $name"
+}
+close $handle
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

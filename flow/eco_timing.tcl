@@ -1,0 +1,132 @@
+# ============================================================================
+# eco_timing.tcl  Timing repair after the functional patch
+# ============================================================================
+# Run by the flow's run target in its own variant, with SBS_ECO_SOURCE (the
+# patched database), SBS_ECO_SDC, SBS_ECO_SPEF (sign-off's extraction of it,
+# %s for the corner) and SBS_ECO_FROZEN (the signed database, whose cells keep
+# their places and sizes).
+set ::eco_dir [file dirname [file normalize [info script]]]
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(SBS_ECO_SOURCE)
+read_sdc $::env(SBS_ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [glob [format $::env(SBS_ECO_SPEF) $corner]]
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Cells of the signed database
+# ----------------------------------------------------------------------------
+# Their names come from a listing written next to the source, since a second
+# database cannot be read into this session. They stay as they are: repair
+# may only buffer and resize the cells that the patch added.
+set handle [open $::env(SBS_ECO_FROZEN) r]
+set frozen [split [string trim [read $handle]] "\n"]
+close $handle
+set frozen_insts {}
+foreach name $frozen {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend frozen_insts $inst
+  }
+}
+set_dont_touch [lmap inst $frozen_insts {get_cells -quiet [$inst getName]}]
+utl::info FLW 80 "ECO: [llength $frozen_insts] cells of the signed database held"
+
+# ----------------------------------------------------------------------------
+# Net signatures before repair
+# ----------------------------------------------------------------------------
+proc ::eco_signature {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    lappend pins "[$inst getName]/[[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set before([$net getName]) [::eco_signature $net]
+}
+foreach inst [$block getInsts] {
+  set start_status([$inst getName]) [$inst getPlacementStatus]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set fill {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    lappend fill $inst
+  }
+}
+foreach inst $fill {
+  odb::dbInst_destroy $inst
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper
+report_worst_slack -max
+report_worst_slack -min
+
+set locked {}
+foreach inst $frozen_insts {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $frozen_insts {
+  $inst setPlacementStatus $start_status([$inst getName])
+}
+check_placement -verbose
+
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists before($name)] || $before($name) ne [::eco_signature $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+utl::info FLW 81 "ECO: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing.rpt
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing, fill and supplies
+# ----------------------------------------------------------------------------
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_timing_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_timing_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
