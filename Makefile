@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
        SBS_NETLIST=$(NETLIST) SBS_FLOORPLAN=$(FLOORPLAN)
 
-.PHONY: power-sources synth floorplan place check-floorplan check-grid gated-share cts trunk-report route finish base-parasitics eco signoff clean-flow scan-sim xcheck
+.PHONY: power-sources synth floorplan place check-floorplan check-grid gated-share cts trunk-report route finish base-parasitics eco signoff signoff-1.1 clean-flow scan-sim xcheck
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -255,7 +255,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/sbs
 SPEF_LINKS   = $(BUILD)/signoff/spef
 FINAL_ODB    = $(ECO2_RESULTS)/6_final.odb
 
-signoff: eco
+signoff-1.1: eco
 	mkdir -p $(SPEF_LINKS)
 	openroad -python -exit -no_splash $(ROOT)/flow/power_sources.py $(FINAL_ODB) $(BUILD)/signoff/power_sources.toml
 	status=0; \
@@ -267,6 +267,30 @@ signoff: eco
 	$(MAKE) --no-print-directory gated-share GATED_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+# Release 1.2: the ECO's database, signed off from the patched copy by its own
+# configuration, then the project's own scripts on it and its hand-off views
+ECO_SIGNOFF_OUT = $(ECO_COPY)/build/signoff/sbs_eco
+ECO_SPEF_LINKS  = $(ECO_COPY)/build/signoff/spef
+ECO_FINAL_ODB   = $(WINDOW2_RESULTS)/6_final.odb
+
+signoff: eco-window
+	mkdir -p $(ECO_SPEF_LINKS)
+	openroad -python -exit -no_splash $(ROOT)/flow/power_sources.py $(ECO_FINAL_ODB) $(ECO_COPY)/build/signoff/power_sources.toml
+	status=0; \
+	$(ECO_SIGNOFF) -D variant=$(WINDOW2_VARIANT) -j $(or $(SIGNOFF_CORES),8) --out build/signoff/sbs_eco $(SIGNOFF_FLAGS) || status=1; \
+	cd $(ROOT); \
+	ln -sf $(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(ECO_SPEF_LINKS)/slow.spef; \
+	ln -sf $(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(ECO_SPEF_LINKS)/fast.spef; \
+	$(MAKE) --no-print-directory trunk-report TRUNK_ODB=$(ECO_FINAL_ODB) TRUNK_SPEF=$(ECO_SPEF_LINKS)/%s.spef \
+	    REPORTS=$(WORK_HOME)/reports/ihp-sg13g2/sbs_top/$(WINDOW2_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(ECO_FINAL_ODB) SCAN_CHAINS=$(WINDOW2_RESULTS)/scan_chains.txt \
+	    SCAN_DIR=$(BUILD)/scan12 || status=1; \
+	$(MAKE) --no-print-directory gated-share GATED_ODB=$(ECO_FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory -C $(ECO_COPY) xcheck BUILD=$(ECO_COPY)/build || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(ECO_FINAL_ODB) HANDOFF_GDS=$(WINDOW2_RESULTS)/6_final.gds \
+	    HANDOFF_SPEF='$(ECO_SIGNOFF_OUT)/parasitics/%s.spef' HANDOFF_DIR=$(BUILD)/handoff12 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -281,3 +281,84 @@ of lines and 98.4% of branches).
    * - Table access refused in HOLD once MODE asks for STANDBY
      - ``tables``
      - mutant 94 (HOLD term of the access gate held on): the coefficient write got status OK, seeds 1 to 5
+
+=================================
+6. Review of the Delay Window
+=================================
+
+Release 1.2 adds DELAY_WINDOW and STATUS bit 6 (marseille-sbs Block
+Specification, section 7.1). The changed specification was reviewed before
+the patch was written, with only the requirements and the specification in
+hand, by working register writes and fits through it. The faults found are
+listed below, with DR-29 found while the specification was changed and DR-30
+found while the testbench was written. The checks named are those of the
+release 1.2 testbench, which the patch in eco/ adds, and of the model tests
+that its model patch adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - DELAY = 800 written with the loop open, window 500 to 600, then the loop closed with a fit whose target is 530. The text said the next load brings the delay to the nearer bound (600, bit 6 set), the clamp formula loads 530 with bit 6 clear. With a target of 400 the formula loads 500, the bound farther from 800.
+     - medium
+     - The clamp is stated against the target, and a target inside the window is loaded as it is
+     - ``loop_fast``: from 800, target 550 loads 550 with bit 6 clear, and target 400 loads exactly 500 with bit 6 set; model test of a closed loop from a delay outside the window
+   * - DR-25
+     - With the reset window a target of 1,064 loads 1,023 as in release 1.1, but STATUS bit 6 now reads 1, so the block does not behave exactly as before.
+     - low
+     - The specification says the loads are release 1.1's and that bit 6 can still be set
+     - ``loop``: reset window, target 4,224 loads 1,023 and target -100 loads 0, both with bit 6 set; ``loop_vectors``: bit 6 stays 0 in the loop and balanced cases
+   * - DR-26
+     - The arithmetic shift rounds toward minus infinity, so with the delay at the upper bound any mean of -1 gives a correction of -1 and sets bit 6, while at the lower bound with LOOP_SHIFT 4 the mean must reach +128.
+     - low
+     - None in the RTL; the specification states the one-sided flag
+     - Model test of the window edges at exactly the target and one beyond. A mean of exactly -1 cannot be set up at the ports, so no testbench check covers it.
+   * - DR-27
+     - Lower above upper: the phase table said a FIT ends in LOAD unless the weight is low, and two rows of the window table applied at once.
+     - low
+     - FIT ends in WAIT on low weight or lower above upper; the limited row is for lower <= upper only
+     - ``loop_fast``: lower 900, upper 200 over two fits, phase never LOAD, bit 6 set, bit 2 clear; ``loop_vectors``: window_empty case
+   * - DR-28
+     - The loop opened during a FIT and DELAY 700 applied before the correction forms: the delay that the target uses was not stated, and bit 6 differs (550 at FIT start leaves it clear, 700 sets it).
+     - low
+     - delay is the delay in effect when the fit forms its correction
+     - ``loop_fast``: the FIT after the loop opened sets bit 6 and loads nothing, LOAD_COUNT rises by the DELAY write only
+   * - DR-29
+     - THRESHOLD written during a FIT: the specification said it is taken at the start of each FIT, but release 1.1 reads THRESHOLD when the weight sum is complete and LOOP_SHIFT when the correction forms, about 4,500 cycles later.
+     - low
+     - The specification states when the RTL reads them; DELAY_WINDOW is taken at the start of each FIT as asked
+     - None. No testbench check writes THRESHOLD during a FIT.
+   * - DR-30
+     - A STATUS read that shows LOAD could show bit 6 = 0, since the cycle in which bit 6 is set was not given.
+     - low
+     - Bit 6 is set in the cycle in which the phase leaves FIT, one cycle after LOOP_MEAN and bit 2
+     - ``loop``: every STATUS read in FIT shows bit 6 = 0 and the first read after FIT shows it set
+   * - DR-31
+     - A DELAY_WINDOW write executed in the cycle in which a FIT takes the window had no stated outcome.
+     - low
+     - The interface document says that the outcome is free; a write during a FIT applies from the next FIT
+     - ``loop_fast``: window written during a FIT reads back at once, that FIT loads by the old window and the next by the new one
+   * - DR-32
+     - Bounds not stated to be unsigned and no width given for the target (-4,095 to 5,119). A 12-bit target wraps, and a target of 3,048 loads 0 instead of 1,023.
+     - low
+     - Both bounds unsigned, the target computed in at least 14 bits without wrapping
+     - ``loop``: targets 4,224 and -100 with the reset window, and window 512 to 1,023 with target 700
+   * - DR-33
+     - Loop opened during a FIT: section 7 says the FIT completes, but the phase reads 0 at once, so a host cannot see when it ends.
+     - low
+     - None; a host waits at least one FIT length (about 4,800 cycles) before reading the result
+     - ``loop_fast`` waits 6,000 cycles before its checks
+
+Every new testbench check was seen to fail on a copy of the patched RTL with
+one fault planted: the window ignored, bit 6 not sticky, any STATUS write
+clearing bit 6, the fields of 0x000C swapped, a wrong upper reset, the window
+taken every cycle, an unsigned or 12-bit target, an empty window that still
+loads, a low-weight fit setting bit 6, the delay taken at FIT start and bit 6
+set 600 cycles late. On the release 1.1 RTL the loop, loop_fast, loop_vectors
+and ring runs fail at their first DELAY_WINDOW access.
