@@ -241,6 +241,7 @@ $(WINDOW2_RESULTS)/6_final.gds: $(WINDOW_SPEF)/report.json $(ROOT)/flow/eco_timi
 	cp $(WINDOW_RESULTS)/scan_chains.txt $(WINDOW2_RESULTS)/scan_chains.txt
 	SBS_ECO_SOURCE=$(WINDOW_RESULTS)/6_final.odb SBS_ECO_SDC=$(RESULTS)/5_route.sdc \
 	    SBS_ECO_SPEF='$(WINDOW_SPEF)/parasitics/%s_*.spef' SBS_ECO_FROZEN=$(WINDOW_RESULTS)/frozen_cells.txt \
+	    SBS_DECAP_TCL=$(ROOT)/flow/decap.tcl \
 	    $(ORFS) FLOW_VARIANT=$(WINDOW2_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
 	$(ORFS) FLOW_VARIANT=$(WINDOW2_VARIANT) do-6_report do-gds
 

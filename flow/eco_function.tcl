@@ -555,93 +555,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Wires of other nets on Metal1 and Metal2 over a new cell leave its pins
-# without access (DRT-1231), so the nets of cells within 20 um are decoded
-# and those with such a wire are routed again too.
-set low_layers {}
-foreach name {Metal1 Metal2} {
-  lappend low_layers [[$db getTech] findLayer $name]
-}
-set cell_boxes {}
-foreach inst $::new_cells {
-  set box [$inst getBBox]
-  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-proc ::eco_over_cells {x0 y0 x1 y1} {
-  set margin 200
-  foreach box $::cell_boxes {
-    lassign $box a b c d
-    if {$x1 >= $a - $margin && $x0 <= $c + $margin && $y1 >= $b - $margin && $y0 <= $d + $margin} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set reach [expr {20 * $dbu}]
-set nearby {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach cell $cell_boxes {
-    lassign $cell a b c d
-    if {[$box xMax] >= $a - $reach && [$box xMin] <= $c + $reach && [$box yMax] >= $b - $reach && [$box yMin] <= $d + $reach} {
-      foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          dict set nearby [$net getName] $net
-        }
-      }
-      break
-    }
-  }
-}
-
-set decoder [odb::dbWireDecoder]
-set blocking 0
-dict for {name net} $nearby {
-  $decoder begin [$net getWire]
-  set layer ""
-  set last ""
-  set hit 0
-  while {!$hit} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
-      set layer [$decoder getLayer]
-      set last ""
-    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      set point [$decoder getPoint]
-      lassign $point x y
-      if {$layer in $low_layers} {
-        if {$last eq ""} {
-          set last [list $x $y]
-        }
-        lassign $last px py
-        if {[::eco_over_cells [expr {min($x, $px)}] [expr {min($y, $py)}] [expr {max($x, $px)}] [expr {max($y, $py)}]]} {
-          set hit 1
-        }
-      }
-      set last [list $x $y]
-    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-      if {$last ne ""} {
-        lassign $last px py
-        set via_layer [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [[$decoder getTechVia] getBottomLayer] : [[$decoder getVia] getBottomLayer]}]
-        if {$via_layer in $low_layers && [::eco_over_cells $px $py $px $py]} {
-          set hit 1
-        }
-      }
-      set layer [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [[$decoder getTechVia] getTopLayer] : [[$decoder getVia] getTopLayer]}]
-    }
-  }
-  if {$hit && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    lappend touched $name
-    incr blocking
-  }
-}
-utl::info FLW 77 "ECO: [llength $touched] nets to route again, $blocking of them for wires over the new cells"
+utl::info FLW 77 "ECO: [llength $touched] nets changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_function.rpt
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
@@ -666,6 +580,17 @@ if {[info exists ::env(SBS_DECAP_TCL)] && $::env(SBS_DECAP_TCL) ne ""} {
   }
 }
 
+# Routing only the changed nets stopped with DRT-1231 on pins of new cells
+# and of scan flops whose input changed net, also once the nets with Metal1
+# or Metal2 wires over those cells were routed again. Every signal net is
+# therefore routed again from its guides, as in the timing ECO of release
+# 1.1.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_function_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
@@ -687,7 +612,7 @@ set handle [open $::env(REPORTS_DIR)/eco_function.rpt w]
 puts $handle "cells added   [llength $::new_cells]"
 puts $handle "cells removed [llength $removed_cells]"
 puts $handle "decaps removed [llength $removed_decaps]"
-puts $handle "nets routed again [llength $touched]"
+puts $handle "nets changed [llength $touched]"
 foreach name $removed_cells {
   puts $handle "removed $name"
 }

@@ -26,8 +26,9 @@ report_worst_slack -min
 # Cells of the signed database
 # ----------------------------------------------------------------------------
 # Their names come from a listing written next to the source, since a second
-# database cannot be read into this session. They stay as they are: repair
-# may only buffer and resize the cells that the patch added.
+# database cannot be read into this session. Those that repair leaves at
+# their size are locked while the rest are legalised. Held fully (dont_touch),
+# repair stopped with RSZ-3006 on the first net it tried to buffer.
 set handle [open $::env(SBS_ECO_FROZEN) r]
 set frozen [split [string trim [read $handle]] "\n"]
 close $handle
@@ -38,8 +39,7 @@ foreach name $frozen {
     lappend frozen_insts $inst
   }
 }
-set_dont_touch [lmap inst $frozen_insts {get_cells -quiet [$inst getName]}]
-utl::info FLW 80 "ECO: [llength $frozen_insts] cells of the signed database held"
+utl::info FLW 80 "ECO: [llength $frozen_insts] cells of the signed database"
 
 # ----------------------------------------------------------------------------
 # Net signatures before repair
@@ -66,26 +66,45 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-set fill {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    lappend fill $inst
-  }
-}
-foreach inst $fill {
-  odb::dbInst_destroy $inst
-}
+# Fill and decoupling cells go, so that repair finds room; the decaps come
+# back ahead of detailed routing
+remove_fillers
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+set cells_before [llength [$block getInsts]]
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+}
 repair_design_helper
 repair_timing_helper
 report_worst_slack -max
 report_worst_slack -min
 
-set locked {}
+# Where repair changed nothing, the routed database stands as it is
+set changed [expr {[llength [$block getInsts]] - $cells_before}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master_before($name)] && $master_before($name) ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+utl::info FLW 82 "ECO: repair added or resized $changed cells"
+
+if {$changed == 0} {
+  global_route -end_incremental
+  source $::env(SBS_DECAP_TCL)
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  return
+}
+
 foreach inst $frozen_insts {
-  $inst setPlacementStatus LOCKED
+  if {$master_before([$inst getName]) eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 detailed_placement
 foreach inst $frozen_insts {
@@ -110,10 +129,19 @@ utl::info FLW 81 "ECO: $touched nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing.rpt
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
+source $::env(SBS_DECAP_TCL)
 
 # ----------------------------------------------------------------------------
 # Routing, fill and supplies
 # ----------------------------------------------------------------------------
+# Every signal net is routed again from its guides, since routing only the
+# changed nets stopped with DRT-1231 in the functional round
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_timing_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 detailed_route {*}$route_args
 set rounds 0

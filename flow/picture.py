@@ -2,7 +2,7 @@
 # picture.py  Layout picture of a placed or routed block, by unit
 # ============================================================================
 # Run as: klayout -zz -r flow/picture.py -rd def=BLOCK.def -rd out=PICTURE.png
-#         [-rd width=1000]
+#         [-rd width=1000] [-rd mark=REGEX]
 
 import glob
 import os
@@ -44,7 +44,7 @@ colours = {
     "u_reorder": 0x40B040, "u_pair": 0x80D080, "u_combiner": 0x108010,
     "u_xspec": 0xE08020, "u_estimator": 0xC03030,
     "u_regs": 0x808080, "u_power": 0x606060, "u_ring": 0xA040C0,
-    "other": 0xC0C0C0, "macro": 0x303030, "die": 0x000000,
+    "other": 0xC0C0C0, "macro": 0x303030, "die": 0x000000, "mark": 0xFF00FF,
 }
 
 layout = pya.Layout()
@@ -61,6 +61,8 @@ top.shapes(layers["die"]).insert(pya.DPath([pya.DPoint(die[0], die[1]), pya.DPoi
                                             pya.DPoint(die[2], die[3]), pya.DPoint(die[0], die[3]),
                                             pya.DPoint(die[0], die[1])], 2.0))
 
+marked = re.compile(globals()["mark"]) if "mark" in globals() else None
+
 for name, master, x, y, orient in component.findall(section):
     if master not in sizes or master.startswith("sg13g2_fill"):
         continue
@@ -75,6 +77,9 @@ for name, master, x, y, orient in component.findall(section):
     else:
         group = next((unit for unit in units if path.startswith(unit + ".") or path.startswith(unit + "/")), "other")
     top.shapes(layers[group]).insert(box(x0, y0, x0 + size_x, y0 + size_y))
+    # Marked cells are drawn 6 um wide, so that one shows at the picture's scale
+    if marked and marked.search(path):
+        top.shapes(layers["mark"]).insert(box(x0 - 3, y0 - 3, x0 + 3, y0 + 3))
 
 # ----------------------------------------------------------------------------
 # Render

@@ -12,6 +12,27 @@ include = ["signoff/sbs.toml"]
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/sbs_top/base_eco2/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.window_*", "u_regs.window_limit_q*", "u_estimator.lower_q*", "u_estimator.upper_q*",
-          "u_estimator.window_hit*", "decap_*", "u_regs._*", "u_estimator._*", "_*"]
-reason = "new registers of the window (clock sinks on existing leaves); decoupling cells removed beside the new cells; dead gates of the replaced cones swept"
+except = ["u_regs.window_*", "u_estimator.lower_q*", "u_estimator.upper_q*", "u_estimator.window_hit*",
+          "u_regs._*", "u_estimator._*", "u_power._*", "u_fir._*", "place*"]
+reason = "the window's 42 new registers are new clock sinks on existing leaves; the gates (and placement buffers) of the replaced cones in u_regs, u_estimator, u_power and u_fir are swept as dead"
+
+# ----------------------------------------------------------------------------
+# Goals of the ECO
+# ----------------------------------------------------------------------------
+# From the patch (make eco-window, build/eco/patch.txt): 1,005 cone gates and
+# 42 registers. Cells: those 1,047, the 978 decoupling cells that the patch
+# may displace at most once each, and a tenth of the patch for repair buffers
+# and a twentieth for diodes. Nets: one driven by each patch cell, as many
+# again for their inputs and the replaced data inputs, and the same number
+# once more for neighbours whose low wires cross the new cells.
+[[goal]]
+figure = "cells_added"
+max    = 2200
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 4200
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
