@@ -101,13 +101,17 @@ if {$changed == 0} {
   return
 }
 
-foreach inst $frozen_insts {
-  if {$master_before([$inst getName]) eq [[$inst getMaster] getName]} {
+# Looked up again by name, since remove_fillers took the decaps among them
+set held {}
+foreach name $frozen {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && $master_before($name) eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
 }
 detailed_placement
-foreach inst $frozen_insts {
+foreach inst $held {
   $inst setPlacementStatus $start_status([$inst getName])
 }
 check_placement -verbose

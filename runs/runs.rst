@@ -43,6 +43,10 @@ final-6     9a10208       two ECOs, --record  +0.110  0       +0.085  \-        
 release-3   9a10208       whole, --release    +0.110  0       +0.085  \-        0    1,144,348   clock_tree_power.rst
 route-6     0c086da       repair at GRT, GDS  -0.202  -0.56   \-      0         0    \-          correlation.rst
 state-1.1   9a10208       power by state      \-      \-      \-      \-        \-   \-          power_states.rst
+eco-f1..3   8f6dc26       ECO, routing        \-      \-      \-      \-        \-   \-          eco_window.rst
+eco-f4      ce3dbcd       ECO, GDS            -1.48   \-      +0.07   0         0    \-          eco_window.rst
+eco-t1, t2  ce3dbcd       ECO repair          -0.05   \-      +0.10   \-        \-   \-          eco_window.rst
+early-f     ce3dbcd       sign-off, part      \-      \-      \-      \-        \-   \-          eco_window.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
@@ -88,3 +92,8 @@ reading of the routed base on sign-off's extraction. final-6 is
 the same database, and state-1.1 the power by state on it. route-6 repeats
 route-5 from its tree with the flow's repair on global-routing parasitics;
 its slack is sign-off's extraction of the routed database before any ECO.
+eco-f1 to eco-f4 are the functional rounds of release 1.2 on release 1.1's
+final database; eco-f4's slack is sign-off's extraction of it, read by the
+timing round. eco-t1 and eco-t2 are timing rounds that stopped before
+routing; eco-t2's slack is its repair's own reading. early-f is sign-off's
+frozen, equiv, rtl and structure checks on eco-f4.

@@ -32,6 +32,15 @@ open. Power on the workload fell from 93.2 mW to
 71.98 mW against the goal of 78.0 mW. Release 1.0 stays buildable from commit
 3d3e121 (section Release 1.0).
 
+**Release 1.2 is not signed off.** It adds a delay window to the tracking
+loop (DELAY_WINDOW at 0x000C and STATUS bit 6) as a functional ECO on release
+1.1's routed database. Its patches, its copy of the project, the ECO scripts
+and its sign-off configuration are in place, and its design, bench, mutants,
+coverage, structure and RTL match pass. The equivalence check leaves five
+FFT registers undecided, the ECO routes every signal net again, and the
+timing round and the whole sign-off run of release 1.2 have not finished
+(section Release 1.2). The block is delivered as release 1.1.
+
 ## Targets and results
 
 Each figure names the run that made it; runs/ holds the records. final-6 is
@@ -178,6 +187,65 @@ Open and known weaknesses:
 * The size is about twice the first estimate of 33,000 cells: about 67,000
   synthesised cells at TAPS = 6 (runs/synth_taps.rst gives the units).
 
+## Release 1.2
+
+Release 1.2 adds DELAY_WINDOW (0x000C, the lower and upper bound of the
+tracking loop's loads) and STATUS bit 6 (a sticky flag set by a limited fit),
+specified in doc/specification.rst section 7.1 and doc/interface.rst section
+5. Their design review is section 6 of doc/design_review.rst (DR-24 to
+DR-33). rtl/, tb/ and model/ stay as release 1.1 froze them. The change is
+three patches in eco/ (RTL, model and testbench), which `make eco-source`
+applies to a copy of the project in build/eco/src. The copy's model writes
+the new vectors (cases window and window_empty), and `make eco-synth`
+synthesises the copy's RTL with flow/synth.tcl. flow/eco_patch.py finds the
+registers whose next state changed, and `make eco-window` runs the ECO on
+release 1.1's final database: a functional round (flow/eco_function.tcl,
+variant base_window) and a timing round on sign-off's extraction of it
+(flow/eco_timing.tcl, variant base_window2). signoff/sbs_eco.toml signs off
+the result from the copy's root, with release 1.1's database as the [frozen]
+start. `make signoff` now builds and signs off release 1.2, and
+`make signoff-1.1` keeps release 1.1's run.
+
+![ECO cells of release 1.2](doc/images/eco_window.png)
+
+The picture shows the functional round's database (eco-f4, commit ce3dbcd)
+by unit as above, with the ECO's 1,047 new cells marked in magenta. They lie
+beside u_regs and u_estimator in the middle of the north half.
+
+Measured so far (runs/eco_window.rst):
+
+| Item | Result | Run |
+|---|---|---|
+| Patch | 34 registers' cones replaced, 42 registers added, 1,005 gates | eco_patch.py on ce3dbcd |
+| Design and bench of the copy | 14 of 14, 17 of 17 (12 runs, all passing) | sbs_eco.toml --only design,bench |
+| Mutants, all and control | 90.0% and 90.0% | sbs_eco.toml --only mutants,coverage |
+| Line and branch coverage | 99.3% and 98.9% | same run |
+| Functional round | 1,047 cells added, 407 swept, 0 router violations | eco-f4 |
+| Slack on sign-off's extraction of eco-f4 | setup -1.48 ns, hold +0.07 ns | eco-t2 log |
+| Structure, RTL match | pass, pass | early-f on eco-f4 |
+| Equivalence | 5 of 8,320 registers undecided (u_fft twiddle products) | early-f on eco-f4 |
+| Frozen | 11 swept cells not listed (list corrected since) | early-f on eco-f4 |
+
+Open for release 1.2:
+
+* Equivalence: the five undecided registers lie in u_fft, whose RTL did not
+  change. Synthesis of the copy restructures the FFT's twiddle products, and
+  the routed database keeps release 1.1's structure. Patching those cones
+  from the new netlist too was not tried.
+* Routing only the changed nets stopped three times with DRT-1231 (a pin of
+  a new cell or of a rewired scan flop without an access point), so every
+  signal net is routed again. The goal nets_rerouted is missed and stands in
+  signoff/pending. The full reroute took the slack to -1.48 ns.
+* The timing round ran twice without a database: with dont_touch on every
+  signed cell repair stopped at once (RSZ-3006), and with the signed cells
+  locked at their size the placer found no room among the decoupling cells
+  (DPL-0036) after repair had reached -0.05 ns. The third attempt removes the
+  decoupling cells first; it was still running when this commit was made.
+* No whole sign-off run, own script (trunk report, scan shift, gated share,
+  four-state simulation) or hand-off view has been run on release 1.2.
+* The release 1.1 base has no spare cells, so this ECO places cells on every
+  layer. A change after tape-out could not be made in metal alone.
+
 ## Release 1.1
 
 Release 1.1 is the database that `make signoff` builds from commit 9a10208:
@@ -276,6 +344,8 @@ The test command is:
 
 It runs the model's tests, checks that the committed vectors are what the
 model writes, runs `signoff run signoff/sbs.toml --only lock,design,bench,mutants,coverage`,
+applies the release 1.2 patches to a copy and runs its model tests and
+`signoff/sbs_eco.toml --only design,bench` there,
 takes the design through synthesis, floorplan and placement (`make place`,
 which also runs the floorplan and grid checks), and runs `signoff run --early`
 on the placed database.
@@ -292,7 +362,10 @@ Other targets:
 | `make handoff` | hand-off views of the final database into build/handoff |
 | `make power-sources` | writes signoff/power_sources.toml, the IR-drop feed points at the chip's TopMetal2 crossings, from the floorplan |
 | `make negative` | each own check run on a bad input, which it must fail |
-| `make signoff` | every stage that changed, then `signoff run` on base_eco2, the project's own scripts and the hand-off views; `SIGNOFF_FLAGS=--release` or `--record` is passed on |
+| `make signoff-1.1` | release 1.1: every stage that changed, then `signoff run` on base_eco2, the project's own scripts and the hand-off views; `SIGNOFF_FLAGS=--release` or `--record` is passed on |
+| `make eco-source`, `make eco-synth` | the patched copy of release 1.2 in build/eco/src, its vectors and its synthesis |
+| `make eco-window` | the release 1.2 ECO on release 1.1's database (base_window, base_window2) |
+| `make signoff` | release 1.2: the ECO, `signoff run signoff/sbs_eco.toml` from the copy's root, the project's scripts on the ECO's database and its hand-off views in build/handoff12 |
 | `make trunk-report` | insertion, skew and enable slack per region at both corners |
 | `signoff run signoff/sbs_loop.toml --only power,ir` | power and drop in RUN with the loop closed (also sbs_stream.toml, sbs_standby.toml; runs/power_states.rst) |
 | `openroad -python -exit flow/power_groups.py ODB TABLE OUT` | sign-off's per-instance power summed by group and clock region |
@@ -316,4 +389,5 @@ Build outputs go to build/, which is never committed.
 | constraints/ | SDC for func and shift, and the flow's combined file |
 | flow/ | synthesis, floorplan, grid, scan, trunk and check scripts |
 | signoff/ | sign-off configuration and the locked limits |
+| eco/ | patches of release 1.2 (RTL, model, testbench) |
 | runs/ | run table and run records |
