@@ -87,15 +87,13 @@ Routing only the changed nets failed three times, each with DRT-1231 (a pin
 without access point) about 20% into the first detailed routing
 iteration.
 
-=====  ======================================================  ========================================================
-Try    Nets routed again                                       Pins without access point
-=====  ======================================================  ========================================================
-eco-f1 1,441 changed nets                                      u_estimator.lower_q[7]/SCD, eco_u_estimator._75088_/A1,
-                                                               u_regs.command_address_q[12]/SCD
-eco-f2 1,798: also nets with Metal1 or Metal2 over new cells   the same three
-eco-f3 3,842: also such nets near every changed pin's cell     five, among them u_ring._111772_/A1 and
-                                                               u_estimator.sw[13]/SCD
-=====  ======================================================  ========================================================
+======  =======================================================  ========================================================================================
+Try     Nets routed again                                        Pins without access point
+======  =======================================================  ========================================================================================
+eco-f1  1,441 changed nets                                       u_estimator.lower_q[7]/SCD, eco_u_estimator._75088_/A1, u_regs.command_address_q[12]/SCD
+eco-f2  1,798, adding nets with Metal1 or Metal2 over new cells  the same three
+eco-f3  3,842, adding such nets near every changed pin's cell    five, among them u_ring._111772_/A1 and u_estimator.sw[13]/SCD
+======  =======================================================  ========================================================================================
 
 The pins are those of new cells and of scan flops whose scan input changed
 net, and one beside them. eco-f4 routes every signal net again from its
@@ -112,8 +110,24 @@ dont_touch on every start cell, repair stopped at once with RSZ-3006
 (eco-t1). With the start cells free to be resized but locked at their size
 during legalisation, repair reached -0.05 ns setup and +0.10 ns hold with 153
 cells added or resized, and the detailed placer then failed (DPL-0036,
-eco-t2), because the decoupling cells filled every gap. eco-t3 removes the
-decoupling cells with the fill and places them again ahead of routing.
+eco-t2), because the decoupling cells filled every gap. eco-t3 removed the
+decoupling cells with the fill: repair again reached -0.05 ns and +0.10 ns
+(64 buffers for slew and capacitance, 30 hold buffers, 71 cells sized up),
+legalisation moved the new cells by 32.5 um at most, and 848 nets had
+changed. The incremental global route then stopped with GRT-0232 (routing
+congestion too high). eco-t3 ran the timing round of commit 86c6ef6. eco-t4
+added -allow_congestion to that global route, which is not kept in the flow.
+It placed the decaps again (61,611 decap_8 and 10,675 decap_4, 2.378 nF per
+rail), and the detailed router then refused the guides (DRT-0352, input
+route guides are congested).
+
+The functional round's incremental global route, on release 1.1's database,
+passed. The timing round's starts from eco-f4, whose nets the detailed
+router had all laid afresh, and its incremental global route found the
+design congested where eco-f4's own had not. The cause was not found. Since every net is routed again anyway,
+the next step is a full global route in the timing round instead of the
+incremental one; it was not tried. No timing-repaired database of release
+1.2 exists yet.
 
 4. Sign-Off Checks Run
 ======================

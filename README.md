@@ -37,9 +37,9 @@ loop (DELAY_WINDOW at 0x000C and STATUS bit 6) as a functional ECO on release
 1.1's routed database. Its patches, its copy of the project, the ECO scripts
 and its sign-off configuration are in place, and its design, bench, mutants,
 coverage, structure and RTL match pass. The equivalence check leaves five
-FFT registers undecided, the ECO routes every signal net again, and the
-timing round and the whole sign-off run of release 1.2 have not finished
-(section Release 1.2). The block is delivered as release 1.1.
+FFT registers undecided, the ECO routes every signal net again, the timing
+round has not yet produced a database, and no whole sign-off run of release
+1.2 was made (section Release 1.2). The block is delivered as release 1.1.
 
 ## Targets and results
 
@@ -222,6 +222,7 @@ Measured so far (runs/eco_window.rst):
 | Line and branch coverage | 99.3% and 98.9% | same run |
 | Functional round | 1,047 cells added, 407 swept, 0 router violations | eco-f4 |
 | Slack on sign-off's extraction of eco-f4 | setup -1.48 ns, hold +0.07 ns | eco-t2 log |
+| Timing repair on that extraction, before routing | setup -0.05 ns, hold +0.10 ns, 153 cells | eco-t2, eco-t3 |
 | Structure, RTL match | pass, pass | early-f on eco-f4 |
 | Equivalence | 5 of 8,320 registers undecided (u_fft twiddle products) | early-f on eco-f4 |
 | Frozen | 11 swept cells not listed (list corrected since) | early-f on eco-f4 |
@@ -236,11 +237,14 @@ Open for release 1.2:
   a new cell or of a rewired scan flop without an access point), so every
   signal net is routed again. The goal nets_rerouted is missed and stands in
   signoff/pending. The full reroute took the slack to -1.48 ns.
-* The timing round ran twice without a database: with dont_touch on every
-  signed cell repair stopped at once (RSZ-3006), and with the signed cells
-  locked at their size the placer found no room among the decoupling cells
-  (DPL-0036) after repair had reached -0.05 ns. The third attempt removes the
-  decoupling cells first; it was still running when this commit was made.
+* The timing round has not produced a database in four tries. With
+  dont_touch on every signed cell repair stopped at once (RSZ-3006). With
+  the signed cells locked at their size, repair reached -0.05 ns setup and
+  +0.10 ns hold, but the placer found no room among the decoupling cells
+  (DPL-0036). With those removed first, the incremental global route stopped
+  with GRT-0232, and with congestion allowed the detailed router refused the
+  guides (DRT-0352). A full global route in place of the incremental one is
+  the next step and was not tried.
 * No whole sign-off run, own script (trunk report, scan shift, gated share,
   four-state simulation) or hand-off view has been run on release 1.2.
 * The release 1.1 base has no spare cells, so this ECO places cells on every
