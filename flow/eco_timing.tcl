@@ -71,7 +71,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
@@ -92,7 +91,6 @@ foreach inst [$block getInsts] {
 utl::info FLW 82 "ECO: repair added or resized $changed cells"
 
 if {$changed == 0} {
-  global_route -end_incremental
   source $::env(SBS_DECAP_TCL)
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -130,7 +128,10 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 81 "ECO: $touched nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing.rpt
+# Every net is routed again below, and the incremental global route of the
+# functional round's database stopped with GRT-0232 (eco-t3), so the global
+# route is made afresh
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing.rpt
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 source $::env(SBS_DECAP_TCL)

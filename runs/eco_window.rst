@@ -124,10 +124,13 @@ route guides are congested).
 The functional round's incremental global route, on release 1.1's database,
 passed. The timing round's starts from eco-f4, whose nets the detailed
 router had all laid afresh, and its incremental global route found the
-design congested where eco-f4's own had not. The cause was not found. Since every net is routed again anyway,
-the next step is a full global route in the timing round instead of the
-incremental one; it was not tried. No timing-repaired database of release
-1.2 exists yet.
+design congested where eco-f4's own had not. The cause was not found. Since every net is routed again anyway, eco-t5 makes a fresh global route
+in the timing round in place of the incremental one. It repaired to the same
+-0.05 ns and +0.10 ns, placed the decaps again, and detailed routing ended
+with 0 violations; one round of antenna repair followed (3 violations found).
+Its database and GDS (variant base_window2) were written at the end of the
+session. Sign-off's extraction of it, its slack and the antenna state after
+the last repair were not read.
 
 4. Sign-Off Checks Run
 ======================

@@ -38,8 +38,8 @@ loop (DELAY_WINDOW at 0x000C and STATUS bit 6) as a functional ECO on release
 and its sign-off configuration are in place, and its design, bench, mutants,
 coverage, structure and RTL match pass. The equivalence check leaves five
 FFT registers undecided, the ECO routes every signal net again, the timing
-round has not yet produced a database, and no whole sign-off run of release
-1.2 was made (section Release 1.2). The block is delivered as release 1.1.
+round's first routed database (eco-t5) has not been extracted, and no whole
+sign-off run of release 1.2 was made (section Release 1.2). The block is delivered as release 1.1.
 
 ## Targets and results
 
@@ -243,8 +243,10 @@ Open for release 1.2:
   +0.10 ns hold, but the placer found no room among the decoupling cells
   (DPL-0036). With those removed first, the incremental global route stopped
   with GRT-0232, and with congestion allowed the detailed router refused the
-  guides (DRT-0352). A full global route in place of the incremental one is
-  the next step and was not tried.
+  guides (DRT-0352). With a fresh global route in place of the incremental
+  one (eco-t5, commit of this README), the round routed with 0 violations and
+  wrote its database at the end of the session. It has not been extracted or
+  signed off.
 * No whole sign-off run, own script (trunk report, scan shift, gated share,
   four-state simulation) or hand-off view has been run on release 1.2.
 * The release 1.1 base has no spare cells, so this ECO places cells on every
