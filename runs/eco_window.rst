@@ -128,7 +128,8 @@ design congested where eco-f4's own had not. The cause was not found. Since ever
 in the timing round in place of the incremental one. It repaired to the same
 -0.05 ns and +0.10 ns, placed the decaps again, and detailed routing ended
 with 0 violations; one round of antenna repair followed (3 violations found).
-Its database and GDS (variant base_window2) were written at the end of the
+Its database and GDS (variant base_window2, flow of commit 95ba2f7) were
+written at the end of the
 session. Sign-off's extraction of it, its slack and the antenna state after
 the last repair were not read.
 

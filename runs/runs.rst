@@ -47,7 +47,7 @@ eco-f1..3   8f6dc26       ECO, routing        \-      \-      \-      \-        
 eco-f4      ce3dbcd       ECO, GDS            -1.48   \-      +0.07   0         0    \-          eco_window.rst
 eco-t1, t2  ce3dbcd       ECO repair          -0.05   \-      +0.10   \-        \-   \-          eco_window.rst
 eco-t3, t4  86c6ef6       ECO global route    -0.05   \-      +0.10   \-        \-   \-          eco_window.rst
-eco-t5      see record    ECO, GDS            -0.05   \-      +0.10   \-        0    \-          eco_window.rst
+eco-t5      95ba2f7       ECO, GDS            -0.05   \-      +0.10   \-        0    \-          eco_window.rst
 early-f     ce3dbcd       sign-off, part      \-      \-      \-      \-        \-   \-          eco_window.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
@@ -98,6 +98,6 @@ eco-f1 to eco-f4 are the functional rounds of release 1.2 on release 1.1's
 final database; eco-f4's slack is sign-off's extraction of it, read by the
 timing round. eco-t1 to eco-t4 are timing rounds that stopped before
 detailed routing, and eco-t5 the first that routed (a fresh global route,
-commit after e963556); their slack is the repair's own reading before
+commit 95ba2f7); their slack is the repair's own reading before
 routing. early-f is sign-off's
 frozen, equiv, rtl and structure checks on eco-f4.

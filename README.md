@@ -244,7 +244,7 @@ Open for release 1.2:
   (DPL-0036). With those removed first, the incremental global route stopped
   with GRT-0232, and with congestion allowed the detailed router refused the
   guides (DRT-0352). With a fresh global route in place of the incremental
-  one (eco-t5, commit of this README), the round routed with 0 violations and
+  one (eco-t5, commit 95ba2f7), the round routed with 0 violations and
   wrote its database at the end of the session. It has not been extracted or
   signed off.
 * No whole sign-off run, own script (trunk report, scan shift, gated share,
