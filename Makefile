@@ -205,11 +205,12 @@ $(ECO_NETLIST): $(ECO_COPY)/.patched
 # that pass through the units named here are proved equal or patched.
 ECO_UNITS     = u_regs,u_estimator
 ECO_PATCH_TCL = $(BUILD)/eco/patch.tcl
+ECO_LISTED    = $(ROOT)/eco/undecided_registers.txt
 
 # The patch keeps its date when a new copy gives the same one, so that the
 # ECO's database is not built again
-$(ECO_PATCH_TCL): $(NETLIST) $(ECO_NETLIST) $(ROOT)/flow/eco_patch.py
-	python3 $(ROOT)/flow/eco_patch.py $(NETLIST) $(ECO_NETLIST) $@.new $(BUILD)/eco/patch.txt $(ECO_UNITS)
+$(ECO_PATCH_TCL): $(NETLIST) $(ECO_NETLIST) $(ROOT)/flow/eco_patch.py $(ECO_LISTED)
+	python3 $(ROOT)/flow/eco_patch.py $(NETLIST) $(ECO_NETLIST) $@.new $(BUILD)/eco/patch.txt $(ECO_UNITS) $(ECO_LISTED)
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Functional round on release 1.1's final database, then timing repair on

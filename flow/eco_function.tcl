@@ -46,9 +46,6 @@ foreach inst [$block getInsts] {
 }
 close $handle
 
-if {[llength $::eco_removed]} {
-  utl::error FLW 60 "ECO: registers removed by the patch are not supported: $::eco_removed"
-}
 
 # Fill goes now; decoupling cells go only where the new cells need room
 set fill_masters {}
@@ -63,7 +60,6 @@ foreach inst $fill_masters {
 utl::info FLW 61 "ECO: [llength $fill_masters] fill cells removed"
 
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # References into the database
@@ -205,6 +201,108 @@ foreach {name master data output enable clock reset} $::eco_added {
   lappend new_registers [list $inst $clock $reset]
 }
 
+# Scan chains: their lengths, and the chain of a register found by following
+# its output through scan inputs to a scan_out port
+set chain_lengths {}
+set handle [open $::env(SBS_ECO_CHAINS) r]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(\d+)\s+(\d+)\s+(\d+)} $line -> chain length lockups]} {
+    dict set chain_lengths $chain [list $length $lockups]
+  }
+}
+close $handle
+
+proc ::eco_chain_of {inst} {
+  # Follow Q through buffers to the next scan input, then on to scan_out
+  set current $inst
+  for {set step 0} {$step < 4000} {incr step} {
+    set net [[$current findITerm Q] getNet]
+    set next ""
+    set todo [list $net]
+    while {[llength $todo] && $next eq ""} {
+      set hop [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      foreach bterm [$hop getBTerms] {
+        if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
+          return $chain
+        }
+      }
+      foreach term [$hop getITerms] {
+        set name [[$term getMTerm] getName]
+        set master [[[$term getInst] getMaster] getName]
+        if {$name eq "SCD" || ($name eq "D" && [string match sg13g2_dllrq* $master])} {
+          set next [$term getInst]
+          break
+        }
+        if {$name eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+          lappend todo [[[$term getInst] findITerm X] getNet]
+        }
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set current $next
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Removed registers
+# ----------------------------------------------------------------------------
+# Synthesis drops a register whose output nothing reads any more. Each such
+# register leaves its scan chain, whose next scan input takes the removed
+# register's scan input, and is removed. The sweep below then takes the gates
+# that read it; a reader left after the sweep is an error.
+set removed_outputs {}
+foreach name $::eco_removed {
+  set inst [::eco_find $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 86 "ECO: removed register $name is not in the database"
+  }
+  set chain [::eco_chain_of $inst]
+  set q_net [[$inst findITerm Q] getNet]
+  set scan_in [[$inst findITerm SCD] getNet]
+  if {$chain eq "" || $scan_in eq "NULL" || [llength [$q_net getBTerms]]} {
+    utl::error FLW 87 "ECO: removed register $name is not inside a scan chain"
+  }
+  # The next scan input, directly or behind the buffers and delay cells of
+  # the chain; those become dead once the input is moved
+  set successors {}
+  set todo [list $q_net]
+  while {[llength $todo]} {
+    set hop [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach term [$hop getITerms] {
+      set pin [[$term getMTerm] getName]
+      set master [[[$term getInst] getMaster] getName]
+      if {[$term getInst] ne $inst && $pin eq "SCD"} {
+        lappend successors $term
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend todo [[[$term getInst] findITerm X] getNet]
+      }
+    }
+  }
+  if {[llength $successors] != 1} {
+    utl::error FLW 88 "ECO: removed register $name is not followed by one scan input"
+  }
+  set successor [lindex $successors 0]
+  lappend dead_nets [[$successor getNet] getName]
+  $successor disconnect
+  ::eco_connect $successor $scan_in
+  lassign [dict get $chain_lengths $chain] length lockups
+  dict set chain_lengths $chain [list [expr {$length - 1}] $lockups]
+  utl::info FLW 89 "ECO: $name leaves chain $chain and is removed"
+  # Its data input (the hold multiplexer of an enable flop reads its output)
+  set d_net [[$inst findITerm D] getNet]
+  odb::dbInst_destroy $inst
+  if {$d_net ne "NULL"} {
+    lappend dead_nets [$d_net getName]
+  }
+  lappend removed_outputs [$q_net getName]
+  lappend dead_nets [$q_net getName]
+}
+
 # ----------------------------------------------------------------------------
 # Dead logic
 # ----------------------------------------------------------------------------
@@ -250,6 +348,15 @@ while {[llength $dead_nets]} {
   odb::dbNet_destroy $net
 }
 utl::info FLW 68 "ECO: [llength $removed_cells] dead cells removed"
+foreach name $removed_outputs {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+      utl::error FLW 90 "ECO: net $name of a removed register still has readers"
+    }
+    odb::dbNet_destroy $net
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Places of the new cells
@@ -403,50 +510,6 @@ foreach entry $new_registers {
 
 # Each new register joins the chain of its sibling, right after it. The
 # sibling's successor now takes the new register's output.
-set chain_lengths {}
-set handle [open $::env(SBS_ECO_CHAINS) r]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^(\d+)\s+(\d+)\s+(\d+)} $line -> chain length lockups]} {
-    dict set chain_lengths $chain [list $length $lockups]
-  }
-}
-close $handle
-
-proc ::eco_chain_of {inst} {
-  # Follow Q through buffers to the next scan input, then on to scan_out
-  set current $inst
-  for {set step 0} {$step < 4000} {incr step} {
-    set net [[$current findITerm Q] getNet]
-    set next ""
-    set todo [list $net]
-    while {[llength $todo] && $next eq ""} {
-      set hop [lindex $todo 0]
-      set todo [lrange $todo 1 end]
-      foreach bterm [$hop getBTerms] {
-        if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
-          return $chain
-        }
-      }
-      foreach term [$hop getITerms] {
-        set name [[$term getMTerm] getName]
-        set master [[[$term getInst] getMaster] getName]
-        if {$name eq "SCD" || ($name eq "D" && [string match sg13g2_dllrq* $master])} {
-          set next [$term getInst]
-          break
-        }
-        if {$name eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
-          lappend todo [[[$term getInst] findITerm X] getNet]
-        }
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set current $next
-  }
-  return ""
-}
-
 foreach insert $chain_inserts {
   lassign $insert sibling inst
   set scan_net [[$sibling findITerm Q] getNet]
@@ -556,7 +619,10 @@ foreach net [$block getNets] {
 }
 
 utl::info FLW 77 "ECO: [llength $touched] nets changed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_function.rpt
+# The global route is made afresh: the incremental one crashed in
+# endIncremental (signal 11) once the patch removed registers, and every
+# signal net is routed again below anyway
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_function.rpt
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 

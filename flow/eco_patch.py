@@ -2,8 +2,11 @@
 # ============================================================================
 # eco_patch.py  Changed register cones between two synthesised netlists
 # ============================================================================
-# Usage: eco_patch.py OLD.v NEW.v PATCH.tcl SUMMARY.txt UNIT,UNIT
+# Usage: eco_patch.py OLD.v NEW.v PATCH.tcl SUMMARY.txt UNIT,UNIT [REGISTERS.txt]
 #
+# REGISTERS.txt lists registers (one name a line, '#' starts a comment) whose
+# cones are taken from the new netlist even where their values agree: those
+# whose old and new cones sign-off's equivalence check could not decide.
 # Both netlists come from flow/synth.tcl, so registers keep their RTL names
 # while gate and net names do not, and ABC restructures cones that the RTL
 # change never touched. Each register's data input, clock-gate enable and
@@ -273,6 +276,12 @@ def prove(old, new, registers, work):
 def main():
     old_path, new_path, patch_path, summary_path = sys.argv[1:5]
     units = sys.argv[5].split(",")
+    forced = []
+    if len(sys.argv) > 6:
+        for line in open(sys.argv[6]):
+            line = line.split("#")[0].strip()
+            if line:
+                forced.append(line)
     work = os.path.dirname(os.path.abspath(patch_path))
     old = Netlist(old_path)
     new = Netlist(new_path)
@@ -320,8 +329,20 @@ def main():
             if old.signature(old.cells[old_name][1]["D"]) != new.signature(new.cells[name][1]["D"]):
                 doubtful.append(name)
     unproved = prove(old, new, doubtful, work)
-    changed = sorted(changed + unproved)
     print(f"eco_patch: {len(doubtful)} registers proved, {len(unproved)} of them not equal or undecided")
+
+    # Registers named in the list are patched whatever their values; a name
+    # that is missing from either netlist, or that is patched anyway, is an
+    # error, so that a stale list is seen
+    listed = []
+    for name in forced:
+        matches = [r for r in new_registers if r == name or r.split("$")[0] == name]
+        if len(matches) != 1 or new.alias.get(matches[0], matches[0]) not in old_registers:
+            raise SystemExit(f"eco_patch: listed register {name} is not one register of both netlists")
+        if matches[0] in changed or matches[0] in unproved:
+            raise SystemExit(f"eco_patch: listed register {name} is patched anyway")
+        listed.append(matches[0])
+    changed = sorted(set(changed + unproved + listed))
     removed = sorted(old_registers - {new.alias.get(name, name) for name in new_registers})
     added_set = set(added)
 
@@ -409,6 +430,7 @@ def main():
         out.write(f"registers removed {len(removed)}\n")
         out.write(f"gates in cones    {len(gates)}\n")
         out.write(f"clock gate enables turned into multiplexers {len(enables)}\n")
+        out.write(f"registers patched from the list {len(listed)}\n")
         for name in changed:
             out.write(f"changed {new.alias.get(name, name)}\n")
         for name in added:

@@ -99,20 +99,54 @@ if {$changed == 0} {
   return
 }
 
-# Looked up again by name, since remove_fillers took the decaps among them
-set held {}
+# Legalisation with every signed cell that kept its size locked. A signed
+# cell that repair resized and the legaliser then moved gets its old size and
+# place back, and legalisation runs again, so that no signed cell moves (the
+# ECO's goal cells_moved = 0, and [frozen] placement).
 foreach name $frozen {
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && $master_before($name) eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  if {$inst ne "NULL"} {
+    set start_place($name) [list [$inst getLocation] [$inst getOrient]]
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus $start_status([$inst getName])
+proc ::eco_legalise {frozen} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set held {}
+    foreach name $frozen {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && $::master_before($name) eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus $::start_status([$inst getName])
+    }
+    set reverted 0
+    foreach name $frozen {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      lassign $::start_place($name) location orient
+      if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        $inst swapMaster [$db findMaster $::master_before($name)]
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        incr reverted
+      }
+    }
+    utl::info FLW 85 "ECO: $reverted resized signed cells moved by legalisation take their old size and place again"
+    if {$reverted == 0} {
+      break
+    }
+  }
+  check_placement -verbose
 }
-check_placement -verbose
+::eco_legalise $frozen
 
 set touched 0
 foreach net [$block getNets] {
