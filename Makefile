@@ -219,13 +219,18 @@ WINDOW_VARIANT   ?= $(FLOW_VARIANT)_window
 WINDOW2_VARIANT  ?= $(FLOW_VARIANT)_window2
 WINDOW_RESULTS    = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(WINDOW_VARIANT)
 WINDOW2_RESULTS   = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(WINDOW2_VARIANT)
+WINDOW3_VARIANT  ?= $(FLOW_VARIANT)_window3
+# The variant that release 1.2 signs off: the first timing round, or the
+# second where the first left setup misses on sign-off's extraction
+ECO_FINAL_VARIANT ?= $(WINDOW2_VARIANT)
+ECO_FINAL_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(ECO_FINAL_VARIANT)
 WINDOW_SPEF       = $(ECO_COPY)/build/signoff/$(WINDOW_VARIANT)
 ECO_SIGNOFF       = rsync -a $(ROOT)/signoff/ $(ECO_COPY)/signoff/ && rsync -a $(ROOT)/runs/ $(ECO_COPY)/runs/ && \
                     cd $(ECO_COPY) && signoff run signoff/sbs_eco.toml
 
 .PHONY: eco-window
 
-eco-window: $(WINDOW2_RESULTS)/6_final.gds
+eco-window: $(ECO_FINAL_RESULTS)/6_final.gds
 
 $(WINDOW_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.gds $(ECO_PATCH_TCL) $(ROOT)/flow/eco_function.tcl
 	mkdir -p $(WINDOW_RESULTS)
@@ -245,6 +250,23 @@ $(WINDOW2_RESULTS)/6_final.gds: $(WINDOW_SPEF)/report.json $(ROOT)/flow/eco_timi
 	    SBS_DECAP_TCL=$(ROOT)/flow/decap.tcl \
 	    $(ORFS) FLOW_VARIANT=$(WINDOW2_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
 	$(ORFS) FLOW_VARIANT=$(WINDOW2_VARIANT) do-6_report do-gds
+
+# A second timing round on sign-off's extraction of the first, whose reroute
+# from the guides moved the parasitics of the nets that repair had touched
+WINDOW3_RESULTS   = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(WINDOW3_VARIANT)
+WINDOW2_SPEF      = $(ECO_COPY)/build/signoff/$(WINDOW2_VARIANT)
+
+$(WINDOW2_SPEF)/report.json: $(WINDOW2_RESULTS)/6_final.gds $(ECO_COPY)/.patched
+	$(ECO_SIGNOFF) --only parasitics -D variant=$(WINDOW2_VARIANT) -j 8 --out build/signoff/$(WINDOW2_VARIANT)
+
+$(WINDOW3_RESULTS)/6_final.gds: $(WINDOW2_SPEF)/report.json $(ROOT)/flow/eco_timing.tcl
+	mkdir -p $(WINDOW3_RESULTS)
+	cp $(WINDOW2_RESULTS)/scan_chains.txt $(WINDOW3_RESULTS)/scan_chains.txt
+	SBS_ECO_SOURCE=$(WINDOW2_RESULTS)/6_final.odb SBS_ECO_SDC=$(RESULTS)/5_route.sdc \
+	    SBS_ECO_SPEF='$(WINDOW2_SPEF)/parasitics/%s_*.spef' SBS_ECO_FROZEN=$(WINDOW_RESULTS)/frozen_cells.txt \
+	    SBS_DECAP_TCL=$(ROOT)/flow/decap.tcl \
+	    $(ORFS) FLOW_VARIANT=$(WINDOW3_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
+	$(ORFS) FLOW_VARIANT=$(WINDOW3_VARIANT) do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -275,23 +297,23 @@ signoff-1.1: eco
 # configuration, then the project's own scripts on it and its hand-off views
 ECO_SIGNOFF_OUT = $(ECO_COPY)/build/signoff/sbs_eco
 ECO_SPEF_LINKS  = $(ECO_COPY)/build/signoff/spef
-ECO_FINAL_ODB   = $(WINDOW2_RESULTS)/6_final.odb
+ECO_FINAL_ODB   = $(ECO_FINAL_RESULTS)/6_final.odb
 
 signoff: eco-window
 	mkdir -p $(ECO_SPEF_LINKS)
 	openroad -python -exit -no_splash $(ROOT)/flow/power_sources.py $(ECO_FINAL_ODB) $(ECO_COPY)/build/signoff/power_sources.toml
 	status=0; \
-	$(ECO_SIGNOFF) -D variant=$(WINDOW2_VARIANT) -j $(or $(SIGNOFF_CORES),8) --out build/signoff/sbs_eco $(SIGNOFF_FLAGS) || status=1; \
+	$(ECO_SIGNOFF) -D variant=$(ECO_FINAL_VARIANT) -j $(or $(SIGNOFF_CORES),8) --out build/signoff/sbs_eco $(SIGNOFF_FLAGS) || status=1; \
 	cd $(ROOT); \
 	ln -sf $(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(ECO_SPEF_LINKS)/slow.spef; \
 	ln -sf $(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(ECO_SPEF_LINKS)/fast.spef; \
 	$(MAKE) --no-print-directory trunk-report TRUNK_ODB=$(ECO_FINAL_ODB) TRUNK_SPEF=$(ECO_SPEF_LINKS)/%s.spef \
-	    REPORTS=$(WORK_HOME)/reports/ihp-sg13g2/sbs_top/$(WINDOW2_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(ECO_FINAL_ODB) SCAN_CHAINS=$(WINDOW2_RESULTS)/scan_chains.txt \
+	    REPORTS=$(WORK_HOME)/reports/ihp-sg13g2/sbs_top/$(ECO_FINAL_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(ECO_FINAL_ODB) SCAN_CHAINS=$(ECO_FINAL_RESULTS)/scan_chains.txt \
 	    SCAN_DIR=$(BUILD)/scan12 || status=1; \
 	$(MAKE) --no-print-directory gated-share GATED_ODB=$(ECO_FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory -C $(ECO_COPY) xcheck BUILD=$(ECO_COPY)/build || status=1; \
-	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(ECO_FINAL_ODB) HANDOFF_GDS=$(WINDOW2_RESULTS)/6_final.gds \
+	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(ECO_FINAL_ODB) HANDOFF_GDS=$(ECO_FINAL_RESULTS)/6_final.gds \
 	    HANDOFF_SPEF='$(ECO_SIGNOFF_OUT)/parasitics/%s.spef' HANDOFF_DIR=$(BUILD)/handoff12 || status=1; \
 	exit $$status
 

@@ -293,12 +293,16 @@ foreach name $::eco_removed {
   lassign [dict get $chain_lengths $chain] length lockups
   dict set chain_lengths $chain [list [expr {$length - 1}] $lockups]
   utl::info FLW 89 "ECO: $name leaves chain $chain and is removed"
-  # Its data input (the hold multiplexer of an enable flop reads its output)
-  set d_net [[$inst findITerm D] getNet]
-  odb::dbInst_destroy $inst
-  if {$d_net ne "NULL"} {
-    lappend dead_nets [$d_net getName]
+  # Its inputs go to the sweep: the data input (the hold multiplexer of an
+  # enable flop reads its output) and the tie cell of its reset pin
+  set input_nets {}
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      lappend input_nets [[$term getNet] getName]
+    }
   }
+  odb::dbInst_destroy $inst
+  lappend dead_nets {*}$input_nets
   lappend removed_outputs [$q_net getName]
   lappend dead_nets [$q_net getName]
 }
@@ -361,56 +365,97 @@ foreach name $removed_outputs {
 # ----------------------------------------------------------------------------
 # Places of the new cells
 # ----------------------------------------------------------------------------
-# Each new cell starts at the mean place of the cells it connects to. Cells
-# joined only to new cells take their neighbours' places in later passes.
+# Each new cell is pulled toward the drivers of its inputs and the loads of
+# its output, each output load weighing 1/k for k loads, and never toward the
+# other loads of an input net: with those, a gate that reads a register of
+# another unit (u_regs.loop_shift, say) was drawn into that unit, and the
+# first window patch had nets of 100 to 160 fF between neighbouring gates.
+# Start cells stay where they are; new cells take the weighted mean of their
+# neighbours, pass after pass, until the largest step is under a micron.
 proc ::eco_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+set ::eco_links {}
+foreach inst $::new_cells {
+  set links {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$term isOutputSignal]} {
+      set loads {}
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && [$other isInputSignal]} {
+          lappend loads [$other getInst]
+        }
+      }
+      foreach load $loads {
+        lappend links $load [expr {1.0 / [llength $loads]}]
+      }
+    } else {
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && [$other isOutputSignal]} {
+          lappend links [$other getInst] 1.0
+        }
+      }
+    }
+  }
+  dict set ::eco_links $inst $links
+}
+
+proc ::eco_place_of {inst} {
+  if {[info exists ::placed_at($inst)]} {
+    return $::placed_at($inst)
+  }
+  if {[[$inst getMaster] isBlock]} {
+    return [::eco_centre $inst]
+  }
+  return [$inst getLocation]
+}
+
 foreach inst $::new_cells {
   set ::placed_at($inst) ""
 }
-for {set pass 0} {$pass < 20} {incr pass} {
+for {set pass 0} {$pass < 400} {incr pass} {
   set open 0
+  set step 0
   foreach inst $::new_cells {
-    set xs {}
-    set ys {}
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    set sx 0.0
+    set sy 0.0
+    set sw 0.0
+    foreach {other weight} [dict get $::eco_links $inst] {
+      set place [::eco_place_of $other]
+      if {$place eq ""} {
         continue
       }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} {
-          continue
-        }
-        if {[info exists ::placed_at($neighbour)]} {
-          if {$::placed_at($neighbour) eq ""} {
-            continue
-          }
-          lassign $::placed_at($neighbour) x y
-        } elseif {[[$neighbour getMaster] isBlock]} {
-          lassign [::eco_centre $neighbour] x y
-        } else {
-          lassign [$neighbour getLocation] x y
-        }
-        lappend xs $x
-        lappend ys $y
-      }
+      lassign $place x y
+      set sx [expr {$sx + $weight * $x}]
+      set sy [expr {$sy + $weight * $y}]
+      set sw [expr {$sw + $weight}]
     }
-    if {[llength $xs]} {
-      set ::placed_at($inst) [list [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                                 [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    if {$sw > 0} {
+      set x [expr {int($sx / $sw)}]
+      set y [expr {int($sy / $sw)}]
+      if {$::placed_at($inst) ne ""} {
+        lassign $::placed_at($inst) ox oy
+        set step [expr {max($step, abs($x - $ox) + abs($y - $oy))}]
+      } else {
+        set step [expr {max($step, 1000 * $dbu)}]
+      }
+      set ::placed_at($inst) [list $x $y]
     } else {
       incr open
     }
   }
-  if {$open == 0} {
+  if {$open == 0 && $step < $dbu} {
     break
   }
 }
+utl::info FLW 91 [format "ECO: new cells placed in %d passes, last step %.2f um, %d without a placed neighbour" \
+  [expr {$pass + 1}] [expr {double($step) / $dbu}] $open]
 
 # ----------------------------------------------------------------------------
 # Clock, reset and scan of new registers

@@ -112,11 +112,13 @@ foreach name $frozen {
 proc ::eco_legalise {frozen} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  for {set pass 0} {$pass < 2} {incr pass} {
+  for {set pass 0} {$pass < 3} {incr pass} {
     set held {}
+    # After the first pass every signed cell is legal where it stands,
+    # resized or not, and all are locked
     foreach name $frozen {
       set inst [$block findInst $name]
-      if {$inst ne "NULL" && $::master_before($name) eq [[$inst getMaster] getName]} {
+      if {$inst ne "NULL" && ($pass > 0 || $::master_before($name) eq [[$inst getMaster] getName])} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
       }
@@ -146,6 +148,22 @@ proc ::eco_legalise {frozen} {
   }
   check_placement -verbose
 }
+# A signed cell that repair made wider cannot stay where it is among locked
+# neighbours (u_regs.loop_shift[1] overlapped loop_shift[0] in eco-t7), so
+# it takes its old size back before legalisation
+set narrowed 0
+foreach name $frozen {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || $master_before($name) eq [[$inst getMaster] getName]} {
+    continue
+  }
+  set old_master [$db findMaster $master_before($name)]
+  if {[[$inst getMaster] getWidth] > [$old_master getWidth]} {
+    $inst swapMaster $old_master
+    incr narrowed
+  }
+}
+utl::info FLW 92 "ECO: $narrowed signed cells made wider by repair take their old size"
 ::eco_legalise $frozen
 
 set touched 0
@@ -165,7 +183,17 @@ utl::info FLW 81 "ECO: $touched nets to route again"
 # Every net is routed again below, and the incremental global route of the
 # functional round's database stopped with GRT-0232 (eco-t3), so the global
 # route is made afresh
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing.rpt
+# The first fresh global route of eco-t8 ended with two gcells over by one
+# track each inside the patch's cells (GRT-0116); it is then made again with
+# the Metal2 and Metal3 adjustments of fastroute.tcl lowered by 0.05, which
+# the detailed router's own spacing checks still judge
+if {[catch {global_route -congestion_iterations 100 \
+              -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing.rpt} message]} {
+  utl::warn FLW 93 "ECO: global route with congestion ($message); again with lower adjustments"
+  set_global_routing_layer_adjustment Metal2 0.60
+  set_global_routing_layer_adjustment Metal3 0.45
+  global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing2.rpt
+}
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 source $::env(SBS_DECAP_TCL)
