@@ -129,15 +129,13 @@ in the timing round in place of the incremental one. It repaired to the same
 -0.05 ns and +0.10 ns, placed the decaps again, and detailed routing ended
 with 0 violations; one round of antenna repair followed (3 violations found).
 Its database and GDS (variant base_window2, flow of commit 95ba2f7) were
-written at the end of the
-session. Sign-off's extraction of it, its slack and the antenna state after
-the last repair were not read.
+read by sign-off in run probe-t5 (section 4).
 
-4. Sign-Off Checks Run
-======================
+4. Sign-Off Checks of the First Patch
+=====================================
 
-From the patched copy's root, on base_window (run early-f) and on the copy's
-sources:
+From the patched copy's root, on base_window (run early-f, eco-f4) and on
+base_window2 (run probe-t5, eco-t5), and on the copy's sources:
 
 ===========  ==================================================================
 Check        Result
@@ -146,24 +144,172 @@ design       pass, 14 of 14
 bench        pass, 17 of 17 (12 runs)
 mutants      pass, 90.0% of all and 90.0% of control
 coverage     pass, 99.3% of lines and 98.9% of branches
-structure    pass, 7 of 7
-rtl          pass, 7 of 7 (125 of 26,736 points rest on random cycles)
-frozen       fail, 5 of 7: 11 swept cells (placement buffers, u_power and u_fir
-             gates) were not listed; the exceptions were corrected after the run
+structure    pass, 7 of 7 (early-f)
+rtl          pass, 7 of 7 (125 of 26,736 points rest on random cycles, early-f)
 equiv        error: 5 of 8,320 registers undecided, u_fft.twiddle1_re_part0_q[10]
-             to [14]
+             to [14] (early-f)
+slack        fail: setup -0.968 ns at the slow corner, u_fir.delay_q[1] to
+             u_estimator.new_delay[0], 15 of 17,107 endpoints (probe-t5); hold
+             passes
+frozen       fail: u_fir.delay_q[0] and [1], which repair had sized up, moved in
+             legalisation (probe-t5)
+goals        cells_added 1,141, nets_rerouted 14,849, cells_moved 5 (probe-t5)
+antenna,     pass (probe-t5)
+electrical,
+parasitics
 ===========  ==================================================================
 
-The undecided registers lie in u_fft, whose RTL is unchanged. Their cones in
-the new netlist differ in structure from release 1.1's, which the routed
-database keeps, and the prover gave up on the twiddle products. Patching
-those cones from the new netlist as well would let the prover compare like
-with like; this was not tried.
+The timing round had read -0.05 ns after repair, and sign-off read -0.968 ns
+on the routed result. An OpenROAD session on eco-t5's database with
+sign-off's extraction (run exp-a) read the same -0.97 ns, so the gap lies in
+the estimate that repair works on. The same session then repaired with
+global_route -start_incremental first, as the ECO recipe of the sign-off
+tool's notes has it: repair reached -0.19 ns by sizing alone, every
+buffering move failing with RSZ-0075, and the incremental global route
+ended without overflow on this database.
 
-5. Not Done
+The failing path was the window itself. delay_now - correction was
+subtracted first, the result was compared with each bound, and the
+comparisons selected the load: 27 gate levels from delay_q in u_fir to
+new_delay, against 20 in release 1.1, whose clamp to 0 and 1,023 needs
+only the sign and the upper bits of the difference.
+
+5. Second Patch
+===============
+
+Three changes went into the second patch:
+
+- The RTL patch compares the bounds beside the subtraction. In S_CORRECT,
+  where correction is registered, the estimator also registers
+  window_low_sum = correction + lower_q and window_high_sum = correction +
+  upper_q, from the same shifted mean. In S_FINISH the load is below the
+  window when delay_now < window_low_sum and above it when delay_now >
+  window_high_sum. S_FINISH always follows S_CORRECT, and the window
+  registers change only on start, which sends the fit back to
+  S_WAIT_FIRST, so the result is the same in every cycle. No check here
+  proves that equality; the bench's window cases (section 7.1 of the
+  specification, 12 runs pass) and the model's vectors exercise it, and
+  sign-off's rtl check compares the layout with this RTL, not with the
+  first patch's. new_delay is then 17 gate levels deep; the new sums are
+  26 levels, all inside the estimator but for loop_shift from u_regs.
+- eco/undecided_registers.txt lists the five FFT registers that early-f left
+  undecided, and flow/eco_patch.py takes their cones from the new netlist
+  (693 gates). A name in the list that is not one register of both
+  netlists stops the script (seen once on a made-up name).
+- Synthesis of the new RTL drops correction[10] to [15], which nothing reads
+  any more. The functional round removes such registers: the next scan input
+  of the chain takes the removed register's scan input, and the sweep takes
+  the gates and tie cells that only they used. The first runs of this code
+  stopped on a scan link behind a hold buffer (FLW-0088), on the hold
+  multiplexer that reads the register's own output (FLW-0090) and on the
+  reset tie cells (DRT-0222); each was mended in the script. The incremental
+  global route then crashed in endIncremental (signal 11), so the functional
+  round now makes a fresh global route, as every signal net is routed again
+  anyway.
+
+The patch of the second version is listed below.
+
+==================================================  ======
+Item                                                Count
+==================================================  ======
+registers compared through u_regs or u_estimator    650
+of them proved equal                                648
+registers patched (cone replaced)                   39 (5 of them listed)
+registers added                                     76
+registers removed                                   6
+gates in the patched cones                          2,041
+==================================================  ======
+
+The checks of the copy's sources on the second patch (run fn-3): design 14
+of 14, bench 17 of 17, mutants 90.0% of all and 90.0% of control (27 of 30
+and 18 of 20 caught), coverage 99.3% of lines and 98.9% of branches.
+
+The functional round eco-f5 added 2,117 cells, swept 596, removed 1,539
+decoupling cells beside the new cells, and legalisation moved a new cell by
+192.8 um at most. Sign-off on it (run probe-f5) gave the results below.
+
+===========  ==================================================================
+Check        Result
+===========  ==================================================================
+equiv        pass: 8,348 of 8,348 registers, 51 outputs and 1,612 macro inputs
+             proved equal; the pending row for the five FFT registers is gone
+structure    pass, 7 of 7
+slack        fail: setup -11.38 ns at the slow corner, u_regs.loop_shift[1] to
+             u_estimator.window_low_sum[11], 51 of 17,163 endpoints; hold
+             passes
+electrical   fail: slew up to 3.47 ns on 5 pins, fanout up to 14 on 52
+             placement buffers that the patch's gates joined
+frozen       fail: four hold buffers on the removed registers' scan links were
+             swept and not listed (listed since)
+goals        cells_added 2,117, nets_rerouted 15,826, cells_moved 0
+===========  ==================================================================
+
+The failing path ran through nets of 100 to 160 fF between gates with one
+to three loads. The round had placed each new cell at the mean place of
+every pin on its nets, so that a gate reading loop_shift was drawn toward
+the other readers of loop_shift in u_regs, and the cells that joined only
+new cells kept the place of the first pass. The timing round on eco-f5
+(eco-t6) sized 258 cells and buffered 85 nets, reached -6.16 ns at
+u_fft.twiddle1_re_part0_q[11], and then stopped in its placement check: a
+signed cell put back at its old size in the second legalisation pass was
+not legalised again. That pass now locks every signed cell.
+
+The functional round now pulls each new cell toward the drivers of its
+inputs and the loads of its output (each of k loads weighing 1/k), and
+repeats the weighted mean until no cell moves by a micron; eco-f6 is its
+first run.
+
+eco-f6 (commit 0ccd462) placed the cells so: the weighted mean
+settled in 69 passes, legalisation moved a new cell by 156.4 um at most,
+1,957 decoupling cells made room and 881 were placed again (0.027 nF a
+rail), and detailed routing ended with 0 violations after two antenna rounds
+(3 violations found in the first). Sign-off on it (run probe-f6):
+
+===========  ==================================================================
+Check        Result
+===========  ==================================================================
+slack        fail: setup -3.968 ns at the slow corner, u_regs.loop_shift[1] to
+             u_estimator.window_low_sum[16], 36 of 17,163 endpoints (35 of them
+             window sums, one u_fft.twiddle1_re_part0_q), 93.26 ns in all;
+             hold +0.049 ns
+electrical   fail: fanout up to 14 on 52 pins (placement buffers and
+             u_regs.command_address_q, which the patch's gates joined); slew and
+             capacitance pass
+frozen       pass, 7 of 7
+goals        cells_added 2,117 (at most 3,500), cells_moved 0, nets_rerouted
+             16,078 (at most 8,500, pending)
+===========  ==================================================================
+
+The worst path now has nets of 20 to 50 fF but for one of 119 fF, and 24
+gate levels: loop_shift selects the shift of the mean (3 + loop_shift), and
+an 18-bit ripple sum with the bound follows it, in the one cycle of
+S_CORRECT. A carry-select form of the sum (the low 10 bits added, the high
+8 bits chosen by their carry) gave the same depth after synthesis (27
+levels), so it is not in the patch. The sum needs another cycle, or a
+shallower adder that synthesis keeps; either changes the patch and is the
+next step.
+
+The timing round on eco-f6 (eco-t7) sized 148 cells, buffered 82 nets for
+fanout and slew and added 58 hold buffers, and read -1.72 ns (at
+u_fft.twiddle1_re_part0_q[11]) and +0.10 ns before routing. A signed flop
+that repair had made wider then overlapped its neighbour
+(u_regs.loop_shift[1] against loop_shift[0], DPL-0033). The round now gives
+every signed cell that repair made wider its old size before legalisation
+(23 cells in eco-t8). eco-t8 then stopped in its fresh global route with two
+gcells over capacity by one track inside the patch's cells (GRT-0116); the
+round now retries with the Metal2 and Metal3 adjustments lowered by 0.05.
+
+eco-t9 (0ccd462, ``make eco-window``) passed its global route with the
+lowered adjustments and was in the antenna rounds of detailed routing with one
+router violation left when its session ended. The machine that held its work
+folder was replaced before the run was extracted, so eco-t9 has no slack,
+routing or antenna figure; the round is to be run again on the rebuilt
+databases.
+
+6. Not Done
 ===========
 
-No whole sign-off run was made on the ECO's database, so slack, power, IR
-drop, DRC, LVS, the frozen goals and the project's own scripts (trunk
-report, scan shift, gated share, four-state simulation) have not been run on
-it, and no hand-off views of release 1.2 were written.
+No whole sign-off run was made on a database of release 1.2, so power, IR
+drop, DRC, LVS and the project's own scripts (trunk report, scan shift,
+gated share, four-state simulation) have not been run on it, and no
+hand-off views of release 1.2 were written.

@@ -49,6 +49,14 @@ eco-t1, t2  ce3dbcd       ECO repair          -0.05   \-      +0.10   \-        
 eco-t3, t4  86c6ef6       ECO global route    -0.05   \-      +0.10   \-        \-   \-          eco_window.rst
 eco-t5      95ba2f7       ECO, GDS            -0.05   \-      +0.10   \-        0    \-          eco_window.rst
 early-f     ce3dbcd       sign-off, part      \-      \-      \-      \-        \-   \-          eco_window.rst
+probe-t5    95ba2f7       sign-off, part      -0.968  \-      \-      \-        \-   \-          eco_window.rst
+exp-a       95ba2f7       ECO repair          -0.19   \-      +0.10   \-        \-   \-          eco_window.rst
+fn-3        b454079       sign-off, function  \-      \-      \-      \-        \-   \-          eco_window.rst
+eco-f5      b454079       ECO, GDS            -11.38  \-      \-      \-        0    \-          eco_window.rst
+probe-f5    b454079       sign-off, part      -11.38  -316.4  \-      \-        \-   \-          eco_window.rst
+eco-t6      b454079       ECO repair          -6.16   \-      +0.10   \-        \-   \-          eco_window.rst
+eco-f6      0ccd462       ECO, GDS            -3.968  -93.26  +0.049  \-        0    \-          eco_window.rst
+eco-t7, t8  0ccd462\*     ECO repair          -1.72   \-      +0.10   \-        \-   \-          eco_window.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
@@ -100,4 +108,15 @@ timing round. eco-t1 to eco-t4 are timing rounds that stopped before
 detailed routing, and eco-t5 the first that routed (a fresh global route,
 commit 95ba2f7); their slack is the repair's own reading before
 routing. early-f is sign-off's
-frozen, equiv, rtl and structure checks on eco-f4.
+frozen, equiv, rtl and structure checks on eco-f4. probe-t5 is sign-off's
+extraction, slack, frozen, goals and electrical checks on eco-t5, exp-a an
+OpenROAD session that repaired eco-t5 on that extraction without writing a
+database, fn-3 the copy's design, bench, mutants and coverage on the second
+patch, eco-f5 and eco-t6 the rounds of the second patch (eco-t6 stopped in
+its placement check), and probe-f5 sign-off's slack, equiv, structure,
+frozen, goals and electrical checks on eco-f5. eco-f6 is the functional round
+with the weighted placement, whose figures are sign-off's (probe-f6), and
+eco-t7 and eco-t8 timing rounds on it that stopped in legalisation and in
+the global route; they ran earlier states of flow/eco_timing.tcl, whose
+fixes commit 0ccd462 holds (marked \*). Their hold is the repair's
+reading; probe-t5 and probe-f5 found no hold miss.

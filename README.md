@@ -204,51 +204,62 @@ variant base_window) and a timing round on sign-off's extraction of it
 (flow/eco_timing.tcl, variant base_window2). signoff/sbs_eco.toml signs off
 the result from the copy's root, with release 1.1's database as the [frozen]
 start. `make signoff` now builds and signs off release 1.2, and
-`make signoff-1.1` keeps release 1.1's run.
+`make signoff-1.1` keeps release 1.1's run. A second timing round on
+sign-off's extraction of the first (variant base_window3) is built and
+signed off with `ECO_FINAL_VARIANT=base_window3`.
 
 ![ECO cells of release 1.2](doc/images/eco_window.png)
 
-The picture shows the functional round's database (eco-f4, commit ce3dbcd)
-by unit as above, with the ECO's 1,047 new cells marked in magenta. They lie
-beside u_regs and u_estimator in the middle of the north half.
+The picture (flow/picture.py with `-rd mark='^(eco_|u_regs\.window_|u_estimator\.(lower_q|upper_q|window_))'`
+on base_window's DEF) shows the functional round's database (eco-f6, commit
+0ccd462) by unit as above, with the ECO's 2,117 new cells marked in magenta:
+the window logic beside u_regs and u_estimator in the middle of the north
+half, and the five FFT twiddle cones in the west.
 
-Measured so far (runs/eco_window.rst):
+Release 1.2 is not signed off; the block is delivered as release 1.1, whose
+figures the targets table above gives. The second patch (commit b454079)
+compares the window bounds beside the subtraction: the estimator registers
+correction plus each bound in S_CORRECT, so that new_delay is 17 gate levels
+deep instead of 27. It also takes the cones of five FFT registers from the
+new netlist (eco/undecided_registers.txt), so that equivalence is decided,
+and removes the six correction bits that nothing reads any more. Measured so
+far (runs/eco_window.rst):
 
 | Item | Result | Run |
 |---|---|---|
-| Patch | 34 registers' cones replaced, 42 registers added, 1,005 gates | eco_patch.py on ce3dbcd |
-| Design and bench of the copy | 14 of 14, 17 of 17 (12 runs, all passing) | sbs_eco.toml --only design,bench |
-| Mutants, all and control | 90.0% and 90.0% | sbs_eco.toml --only mutants,coverage |
-| Line and branch coverage | 99.3% and 98.9% | same run |
-| Functional round | 1,047 cells added, 407 swept, 0 router violations | eco-f4 |
-| Slack on sign-off's extraction of eco-f4 | setup -1.48 ns, hold +0.07 ns | eco-t2 log |
-| Timing repair on that extraction, before routing | setup -0.05 ns, hold +0.10 ns, 153 cells | eco-t2, eco-t3 |
-| Structure, RTL match | pass, pass | early-f on eco-f4 |
-| Equivalence | 5 of 8,320 registers undecided (u_fft twiddle products) | early-f on eco-f4 |
-| Frozen | 11 swept cells not listed (list corrected since) | early-f on eco-f4 |
+| Patch | 39 registers' cones replaced (5 listed), 76 registers added, 6 removed, 2,041 gates | eco_patch.py on b454079 |
+| Design and bench of the copy | 14 of 14, 17 of 17 (12 runs, all passing) | fn-3 |
+| Mutants, all and control | 90.0% and 90.0% | fn-3 |
+| Line and branch coverage | 99.3% and 98.9% | fn-3 |
+| Equivalence | pass, 8,348 of 8,348 registers | probe-f5 on eco-f5 |
+| Structure | pass, 7 of 7 | probe-f5 on eco-f5 |
+| Functional round | 2,117 cells added, 596 swept, 0 router violations | eco-f6, commit 0ccd462 |
+| Frozen, cells moved, cells added | pass; 0; 2,117 (at most 3,500) | probe-f6 on eco-f6 |
+| Setup and hold on sign-off's extraction | -3.968 ns (36 endpoints, 35 of them the window sums), +0.049 ns | probe-f6 on eco-f6 |
+| Fanout | 52 pins over 8 (buffers that the patch's gates joined) | probe-f6 on eco-f6 |
+| Timing repair on that extraction, before routing | -1.72 ns, +0.10 ns | eco-t7 |
+
+A later timing round, eco-t9 (0ccd462), passed its global route and was in
+detailed routing when its session ended; its work folder was lost with the
+machine, so it gives no figure.
 
 Open for release 1.2:
 
-* Equivalence: the five undecided registers lie in u_fft, whose RTL did not
-  change. Synthesis of the copy restructures the FFT's twiddle products, and
-  the routed database keeps release 1.1's structure. Patching those cones
-  from the new netlist too was not tried.
+* Setup: the new window sums (the mean shifted by 3 + LOOP_SHIFT, plus a
+  10-bit bound, in the one cycle of S_CORRECT) are 24 gate levels after
+  placement and miss by up to 3.97 ns at the slow corner on eco-f6. A
+  carry-select form synthesised to the same depth. The sum needs another
+  cycle or a shallower adder that synthesis keeps, which changes the patch.
+* The timing round has not yet produced a database that sign-off has read
+  on the second patch (eco-t7 and eco-t8 stopped in legalisation and global
+  routing; both causes are mended in the script).
 * Routing only the changed nets stopped three times with DRT-1231 (a pin of
   a new cell or of a rewired scan flop without an access point), so every
-  signal net is routed again. The goal nets_rerouted is missed and stands in
-  signoff/pending. The full reroute took the slack to -1.48 ns.
-* The timing round has not produced a database in four tries. With
-  dont_touch on every signed cell repair stopped at once (RSZ-3006). With
-  the signed cells locked at their size, repair reached -0.05 ns setup and
-  +0.10 ns hold, but the placer found no room among the decoupling cells
-  (DPL-0036). With those removed first, the incremental global route stopped
-  with GRT-0232, and with congestion allowed the detailed router refused the
-  guides (DRT-0352). With a fresh global route in place of the incremental
-  one (eco-t5, commit 95ba2f7), the round routed with 0 violations and
-  wrote its database at the end of the session. It has not been extracted or
-  signed off.
+  signal net is routed again. The goal nets_rerouted is missed (16,078 of at
+  most 8,500 nets changed on eco-f6) and stands in signoff/pending.
 * No whole sign-off run, own script (trunk report, scan shift, gated share,
-  four-state simulation) or hand-off view has been run on release 1.2.
+  four-state simulation) or hand-off view has been run on release 1.2, and
+  its power is not measured.
 * The release 1.1 base has no spare cells, so this ECO places cells on every
   layer. A change after tape-out could not be made in metal alone.
 
