@@ -1,6 +1,6 @@
 diff -ruN a/rtl/sbs_estimator.sv b/rtl/sbs_estimator.sv
---- a/rtl/sbs_estimator.sv	2026-12-23 19:29:50.526066034 +0000
-+++ b/rtl/sbs_estimator.sv	2026-12-23 19:29:50.532301535 +0000
+--- a/rtl/sbs_estimator.sv	2026-12-24 02:50:58.908941850 +0000
++++ b/rtl/sbs_estimator.sv	2026-12-24 02:50:58.913145194 +0000
 @@ -15,13 +15,16 @@
    input  logic [9:0]  delay_now,
    input  logic [31:0] threshold,
@@ -19,7 +19,7 @@ diff -ruN a/rtl/sbs_estimator.sv b/rtl/sbs_estimator.sv
  );
  
    // --------------------------------------------------------------------------
-@@ -437,6 +440,44 @@
+@@ -437,6 +440,62 @@
    assign correction_shift = 5'd3 + 5'(loop_shift);
    assign delay_difference = $signed({7'd0, delay_now}) - 17'(correction);
  
@@ -38,33 +38,51 @@ diff -ruN a/rtl/sbs_estimator.sv b/rtl/sbs_estimator.sv
 +  end
 +
 +  // The bounds are compared with delay_now against correction plus each
-+  // bound, summed in S_CORRECT beside correction itself: in S_FINISH,
-+  // delay_now - correction < lower_q is delay_now < window_low_sum, and
-+  // delay_now - correction > upper_q is delay_now > window_high_sum. The
-+  // window registers change only on start, which sends the fit back to
-+  // S_WAIT_FIRST, so S_FINISH always follows an S_CORRECT with the same
-+  // bounds. The comparisons then run beside the subtraction, not after it.
++  // bound: delay_now - correction < lower_q is delay_now < correction +
++  // lower_q, and delay_now - correction > upper_q is delay_now > correction +
++  // upper_q, so the comparisons run beside the subtraction, not after it.
++  // With h the signed bits [15:10] of correction and l its unsigned bits
++  // [9:0], correction + bound = (h + c) * 1024 + s, where {c, s} = l + bound
++  // is an 11-bit sum that S_CORRECT registers beside correction itself. A
++  // sum whose h + c is 1 or more is at least 1024, above every delay; one
++  // whose h + c is -1 or less is negative, below every delay; otherwise the
++  // 10-bit s is compared with delay_now. The window registers change only on
++  // start, which sends the fit back to S_WAIT_FIRST, so S_FINISH always
++  // follows an S_CORRECT with the same bounds.
 +  logic signed [15:0] correction_next;
-+  logic signed [17:0] window_low_sum;
-+  logic signed [17:0] window_high_sum;
++  logic [10:0]        window_low_part;
++  logic [10:0]        window_high_part;
++  logic signed [5:0]  correction_high;
++  logic               low_sum_over;
++  logic               low_sum_under;
++  logic               high_sum_over;
++  logic               high_sum_under;
 +
 +  assign correction_next = mean_value >>> correction_shift;
 +
 +  always_ff @(posedge clk) begin
 +    if (state == S_CORRECT) begin
-+      window_low_sum  <= 18'(correction_next) + $signed({8'd0, lower_q});
-+      window_high_sum <= 18'(correction_next) + $signed({8'd0, upper_q});
++      window_low_part  <= {1'b0, correction_next[9:0]} + {1'b0, lower_q};
++      window_high_part <= {1'b0, correction_next[9:0]} + {1'b0, upper_q};
 +    end
 +  end
 +
-+  assign below_window = $signed({8'd0, delay_now}) < window_low_sum;
-+  assign above_window = $signed({8'd0, delay_now}) > window_high_sum;
++  assign correction_high = correction[15:10];
++  assign low_sum_over    = (!correction_high[5] && correction_high != 6'sd0) ||
++                           (correction_high == 6'sd0 && window_low_part[10]);
++  assign low_sum_under   = correction_high[5] && !(correction_high == -6'sd1 && window_low_part[10]);
++  assign high_sum_over   = (!correction_high[5] && correction_high != 6'sd0) ||
++                           (correction_high == 6'sd0 && window_high_part[10]);
++  assign high_sum_under  = correction_high[5] && !(correction_high == -6'sd1 && window_high_part[10]);
++
++  assign below_window = low_sum_over || (!low_sum_under && delay_now < window_low_part[9:0]);
++  assign above_window = high_sum_under || (!high_sum_over && delay_now > window_high_part[9:0]);
 +  assign empty_window = lower_q > upper_q;
 +
    always_ff @(posedge clk) begin
      case (state)
        S_SIGN: begin
-@@ -458,9 +499,11 @@
+@@ -458,9 +517,11 @@
        low_weight <= 1'b0;
        mean       <= 16'd0;
        weight     <= 32'd0;
@@ -78,7 +96,7 @@ diff -ruN a/rtl/sbs_estimator.sv b/rtl/sbs_estimator.sv
        if (!start && state == S_CHECK) begin
          weight <= (sw[33:32] != 2'b00) ? 32'hffff_ffff : sw[31:0];
          if (weight_low) begin
-@@ -470,13 +513,14 @@
+@@ -470,13 +531,14 @@
        end
        if (!start && state == S_FINISH) begin
          done       <= 1'b1;
@@ -99,8 +117,8 @@ diff -ruN a/rtl/sbs_estimator.sv b/rtl/sbs_estimator.sv
            new_delay <= delay_difference[9:0];
          end
 diff -ruN a/rtl/sbs_regs.sv b/rtl/sbs_regs.sv
---- a/rtl/sbs_regs.sv	2026-12-23 19:29:50.527006644 +0000
-+++ b/rtl/sbs_regs.sv	2026-12-23 19:29:50.532621033 +0000
+--- a/rtl/sbs_regs.sv	2026-12-24 02:50:58.909177241 +0000
++++ b/rtl/sbs_regs.sv	2026-12-24 02:50:58.912219678 +0000
 @@ -23,6 +23,8 @@
    output logic [9:0]  int_frames,
    output logic [7:0]  wait_frames,
@@ -194,8 +212,8 @@ diff -ruN a/rtl/sbs_regs.sv b/rtl/sbs_regs.sv
      endcase
    end
 diff -ruN a/rtl/sbs_top.sv b/rtl/sbs_top.sv
---- a/rtl/sbs_top.sv	2026-12-23 19:29:50.528053233 +0000
-+++ b/rtl/sbs_top.sv	2026-12-23 19:29:50.533105330 +0000
+--- a/rtl/sbs_top.sv	2026-12-24 02:50:58.909478506 +0000
++++ b/rtl/sbs_top.sv	2026-12-24 02:50:58.912524881 +0000
 @@ -225,6 +225,9 @@
    logic [9:0]  reg_int_frames;
    logic [7:0]  reg_wait_frames;

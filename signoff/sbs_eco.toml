@@ -13,17 +13,16 @@ include = ["signoff/sbs.toml"]
 start  = "build/flow/results/ihp-sg13g2/sbs_top/base_eco2/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regs.window_*", "u_estimator.lower_q*", "u_estimator.upper_q*", "u_estimator.window_hit*",
-          "u_estimator.window_low_sum*", "u_estimator.window_high_sum*", "u_estimator.correction*",
-          "hold20331", "hold20336", "hold20373", "hold20395",
+          "u_estimator.window_low_part*", "u_estimator.window_high_part*",
           "u_regs._*", "u_estimator._*", "u_power._*", "u_fir._*", "u_fft._*", "place*"]
-reason = "the window's 76 new registers are new clock sinks on existing leaves; correction[10] to [15], which the new netlist no longer reads, leave their scan chains and the tree, and the four hold buffers on their scan links are swept; the gates (and placement buffers) of the replaced cones in u_regs, u_estimator, u_power and u_fir, and of the five FFT twiddle registers whose cones are taken from the new netlist, are swept as dead"
+reason = "the window's 64 new registers are new clock sinks on existing leaves; the gates (and placement buffers) of the replaced cones in u_regs, u_estimator, u_power and u_fir, and of the five FFT twiddle registers whose cones are taken from the new netlist, are swept as dead"
 
 # ----------------------------------------------------------------------------
 # Goals of the ECO
 # ----------------------------------------------------------------------------
-# From the patch (make eco-window, build/eco/patch.txt): 2,041 cone gates and
-# 76 registers, of which 693 gates are the cones of the five FFT twiddle
-# registers listed in eco/undecided_registers.txt. Cells: those 2,117, the
+# From the patch (make eco-window, build/eco/patch.txt): 1,984 cone gates and
+# 64 registers, of which 693 gates are the cones of the five FFT twiddle
+# registers listed in eco/undecided_registers.txt. Cells: those 2,048, the
 # 978 decoupling cells that the first patch displaced (each at most once), a
 # tenth of the patch for repair buffers and a twentieth for diodes. Nets: one
 # driven by each patch cell, as many again for their inputs and the replaced
