@@ -201,6 +201,16 @@ eco-synth: $(ECO_NETLIST)
 $(ECO_NETLIST): $(ECO_COPY)/.patched
 	$(MAKE) --no-print-directory -C $(ECO_COPY) synth BUILD=$(ECO_COPY)/build
 
+# The window comparisons of the patch against the 18-bit sums that they
+# replace, for every input; the form with one term inverted must fail
+.PHONY: eco-proof
+
+eco-proof:
+	yosys -q -p "read_slang $(ROOT)/eco/window_compare.sv; synth -top window_compare -flatten; sat -prove ok 1 -verify"
+	yosys -q -p "read_slang -D WINDOW_COMPARE_BAD $(ROOT)/eco/window_compare.sv; synth -top window_compare -flatten; sat -prove ok 1 -verify" \
+	    2>&1 | grep -q "proof did fail" || { echo "eco-proof: the spoiled form did not fail its proof"; exit 1; }
+	@echo "eco-proof: window comparisons proved equal to the 18-bit sums; the spoiled form fails"
+
 # Registers whose cones changed, against the netlist of release 1.1. Cones
 # that pass through the units named here are proved equal or patched.
 ECO_UNITS     = u_regs,u_estimator
