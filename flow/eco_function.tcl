@@ -587,11 +587,15 @@ close $handle
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# Decoupling cells within a few rows of each new cell's place are removed to
-# make room. Every start cell is locked while the new ones are legalised.
+# Decoupling cells nearest to each new cell's place are removed until their
+# width is 1.25 times the new cell's, so that every new cell finds room
+# beside its place. With a fixed reach (12 um and two rows about each place)
+# the second patch, whose cells settle on few places, freed too little room
+# there and legalisation moved a new cell by 156.4 um (eco-f6). The decaps
+# are binned in squares of 10 um and searched ring by ring, nearest first
+# within each ring. Every start cell is locked while the new ones are
+# legalised.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach_x [expr {12 * $dbu}]
-set reach_y [expr {2 * $row_height}]
 set removed_decaps {}
 foreach inst $::new_cells {
   lassign $::placed_at($inst) x y
@@ -603,24 +607,56 @@ foreach inst $::new_cells {
   $inst setPlacementStatus PLACED
 }
 
-set boxes {}
-foreach inst $::new_cells {
-  lassign $::placed_at($inst) x y
-  lappend boxes [list [expr {$x - $reach_x}] [expr {$y - $reach_y}] [expr {$x + $reach_x}] [expr {$y + $reach_y}]]
-}
+set bin [expr {10 * $dbu}]
+array unset ::decap_bin
 foreach inst [$block getInsts] {
   if {![string match decap_* [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] ix iy
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$ix >= $x0 && $ix <= $x1 && $iy >= $y0 && $iy <= $y1} {
-      lappend removed_decaps [$inst getName]
-      odb::dbInst_destroy $inst
-      break
+  lappend ::decap_bin([expr {$ix / $bin}],[expr {$iy / $bin}]) \
+    [list [$inst getName] $ix $iy [[$inst getMaster] getWidth]]
+}
+array unset ::decap_gone
+set short 0
+foreach inst $::new_cells {
+  lassign $::placed_at($inst) x y
+  set need [expr {1.25 * [[$inst getMaster] getWidth]}]
+  set got 0
+  set bx [expr {$x / $bin}]
+  set by [expr {$y / $bin}]
+  for {set ring 0} {$got < $need && $ring <= 40} {incr ring} {
+    set candidates {}
+    for {set dx -$ring} {$dx <= $ring} {incr dx} {
+      for {set dy -$ring} {$dy <= $ring} {incr dy} {
+        if {max(abs($dx), abs($dy)) != $ring || ![info exists ::decap_bin([expr {$bx + $dx}],[expr {$by + $dy}])]} {
+          continue
+        }
+        foreach entry $::decap_bin([expr {$bx + $dx}],[expr {$by + $dy}]) {
+          lassign $entry name ix iy width
+          if {![info exists ::decap_gone($name)]} {
+            lappend candidates [list [expr {abs($ix - $x) + abs($iy - $y)}] $name $width]
+          }
+        }
+      }
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      if {$got >= $need} {
+        break
+      }
+      lassign $candidate distance name width
+      set ::decap_gone($name) 1
+      odb::dbInst_destroy [$block findInst $name]
+      lappend removed_decaps $name
+      set got [expr {$got + $width}]
     }
   }
+  if {$got < $need} {
+    incr short
+  }
+}
+if {$short > 0} {
+  utl::warn FLW 94 "ECO: $short new cells found too few decoupling cells within 400 um to remove"
 }
 utl::info FLW 75 "ECO: [llength $removed_decaps] decoupling cells removed beside the new cells"
 
