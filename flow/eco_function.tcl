@@ -727,6 +727,10 @@ if {[info exists ::env(SBS_DECAP_TCL)] && $::env(SBS_DECAP_TCL) ne ""} {
   }
 }
 
+# The state before detailed routing, with the signed wires of unchanged nets
+# and the guides of all, is kept for routing experiments
+write_db $::env(RESULTS_DIR)/6_0_eco_function_guides.odb
+
 # Routing only the changed nets stopped with DRT-1231 on pins of new cells
 # and of scan flops whose input changed net, also once the nets with Metal1
 # or Metal2 wires over those cells were routed again. Every signal net is
