@@ -478,6 +478,26 @@ proc ::eco_sinks {net} {
   return $count
 }
 
+# A scan flop clocked by the leaf whose output drives a scan input directly
+proc ::eco_scan_link {leaf inst} {
+  foreach term [$leaf getITerms] {
+    set other [$term getInst]
+    if {$other eq $inst || [[$term getMTerm] getName] ne "CLK" || [[$other getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}} {
+      continue
+    }
+    set q_net [[$other findITerm Q] getNet]
+    if {$q_net eq "NULL"} {
+      continue
+    }
+    foreach load [$q_net getITerms] {
+      if {[[$load getMTerm] getName] eq "SCD"} {
+        return $other
+      }
+    }
+  }
+  return ""
+}
+
 set chain_inserts {}
 foreach entry $new_registers {
   lassign $entry inst clock reset
@@ -507,49 +527,33 @@ foreach entry $new_registers {
     lassign [$driver getLocation] lx ly
     dict set leaves $leaf [list [expr {abs($lx - $x) + abs($ly - $y)}] $other]
   }
+  # The nearest leaf with a free sink and a scan flop whose output drives
+  # the next scan input directly, so that the chain can go on from it: on
+  # some leaves every such link passes through a hold buffer (FLW-0078 on
+  # u_estimator.window_hit in eco-f7)
   set best ""
-  dict for {leaf entry} $leaves {
+  set link ""
+  foreach {leaf entry} [lsort -stride 2 -integer -index {1 0} $leaves] {
     lassign $entry distance other
-    if {[::eco_sinks $leaf] < 8 && ($best eq "" || $distance < $best_distance)} {
+    if {[::eco_sinks $leaf] >= 8} {
+      continue
+    }
+    set link [::eco_scan_link $leaf $inst]
+    if {$link ne ""} {
       set best $leaf
       set best_distance $distance
       set sibling $other
+      break
     }
   }
   if {$best eq ""} {
-    utl::error FLW 70 "ECO: no leaf of clock $clock with a free sink for [$inst getName]"
+    utl::error FLW 70 "ECO: no leaf of clock $clock with a free sink and a direct scan link for [$inst getName]"
   }
   ::eco_connect [$inst findITerm CLK] $best
   ::eco_connect [$inst findITerm RESET_B] [[$sibling findITerm RESET_B] getNet]
   ::eco_connect [$inst findITerm SCE] [[$sibling findITerm SCE] getNet]
   utl::info FLW 71 [format "ECO: %s on leaf %s (%d sinks, driver %.0f um away), beside %s" [$inst getName] \
     [$best getName] [::eco_sinks $best] [expr {double($best_distance) / $dbu}] [$sibling getName]]
-
-  # The chain goes on from a scan flop of the same leaf whose output drives
-  # the next scan input directly
-  set link ""
-  foreach term [$best getITerms] {
-    set other [$term getInst]
-    if {$other eq $inst || [[$term getMTerm] getName] ne "CLK" || [[$other getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}} {
-      continue
-    }
-    set q_net [[$other findITerm Q] getNet]
-    if {$q_net eq "NULL"} {
-      continue
-    }
-    foreach load [$q_net getITerms] {
-      if {[[$load getMTerm] getName] eq "SCD"} {
-        set link $other
-        break
-      }
-    }
-    if {$link ne ""} {
-      break
-    }
-  }
-  if {$link eq ""} {
-    utl::error FLW 78 "ECO: no flop on leaf [$best getName] drives a scan input directly"
-  }
   lappend chain_inserts [list $link $inst]
 }
 
