@@ -735,19 +735,42 @@ if {[info exists ::env(SBS_DECAP_TCL)] && $::env(SBS_DECAP_TCL) ne ""} {
 # and the guides of all, is kept for routing experiments
 write_db $::env(RESULTS_DIR)/6_0_eco_function_guides.odb
 
-# Routing only the changed nets stopped with DRT-1231 on pins of new cells
-# and of scan flops whose input changed net, also once the nets with Metal1
-# or Metal2 wires over those cells were routed again. Every signal net is
-# therefore routed again from its guides, as in the timing ECO of release
-# 1.1.
+# Only the changed nets are routed again; every other net keeps its signed
+# wires, which the router may still rip up where a new cell's pins need the
+# room. The first patch's tries of this (eco-f1 to eco-f3) stopped with
+# DRT-1231 on pins of new cells; on the second patch with the placement
+# above it routed clean (a routing experiment on eco-f8's database,
+# runs/eco_window.rst). Should DRT-1231 come again, every signal net loses
+# its wires and is routed from its guides, as in eco-f4 to eco-f8.
+# The global route leaves wires of its own on the nets that it routed, so
+# every changed net loses its wires again here.
+set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists ::before($name)] || $::before($name) ne [::eco_signature $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
   }
 }
-
+utl::info FLW 96 "ECO: $rerouted nets to route again"
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_function_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
-detailed_route {*}$route_args
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message] && ![string match "*no access point*" $message]} {
+    error $message
+  }
+  utl::warn FLW 95 "ECO: routing the changed nets stopped ($message); every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
