@@ -75,6 +75,9 @@ set cells_before [llength [$block getInsts]]
 foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
+# The patch's gates joined nets of the signed database, 49 of them beyond the
+# kit's fanout limit of 8 (probe-f8), which the constraints do not state
+set_max_fanout 8 [current_design]
 repair_design_helper
 repair_timing_helper
 report_worst_slack -max
@@ -180,9 +183,8 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 81 "ECO: $touched nets to route again"
-# Every net is routed again below, and the incremental global route of the
-# functional round's database stopped with GRT-0232 (eco-t3), so the global
-# route is made afresh
+# The incremental global route of the functional round's database stopped
+# with GRT-0232 (eco-t3), so the global route is made afresh
 # The first fresh global route of eco-t8 ended with two gcells over by one
 # track each inside the patch's cells (GRT-0116); it is then made again with
 # the Metal2 and Metal3 adjustments of fastroute.tcl lowered by 0.05, which
@@ -201,16 +203,36 @@ source $::env(SBS_DECAP_TCL)
 # ----------------------------------------------------------------------------
 # Routing, fill and supplies
 # ----------------------------------------------------------------------------
-# Every signal net is routed again from its guides, since routing only the
-# changed nets stopped with DRT-1231 in the functional round
+# Only the nets that repair changed are routed again, as in the functional
+# round; the global route leaves wires of its own on them, which go first.
+# On DRT-1231 every signal net is routed again from its guides.
+set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists before($name)] || $before($name) ne [::eco_signature $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
   }
 }
-
+utl::info FLW 96 "ECO: $rerouted nets to route again"
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_timing_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
-detailed_route {*}$route_args
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message] && ![string match "*no access point*" $message]} {
+    error $message
+  }
+  utl::warn FLW 95 "ECO: routing the changed nets stopped ($message); every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
