@@ -16,7 +16,7 @@ CTS_TCL    = $(addprefix $(ROOT)/flow/,trunk.tcl clock_macro_split.tcl clock_siz
 ROUTE_TCL  = $(addprefix $(ROOT)/flow/,fastroute.tcl global_route_post.tcl)
 ECO_TCL    = $(addprefix $(ROOT)/flow/,eco.tcl clock_macro_split.tcl)
 REPORT_TCL = $(addprefix $(ROOT)/flow/,eco_balance.tcl decap.tcl trunk_report.tcl clock_power.tcl correlation.tcl layer_rc.tcl regions.tcl \
-               eco_function.tcl eco_timing.tcl)
+               eco_function.tcl eco_timing.tcl eco_route.tcl)
 SETTINGS   = $(ROOT)/flow/config.mk $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(REPORT_TCL),$(wildcard $(ROOT)/flow/*.tcl)) $(ROOT)/constraints/func.sdc $(ROOT)/constraints/flow.sdc
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -242,7 +242,7 @@ ECO_SIGNOFF       = rsync -a $(ROOT)/signoff/ $(ECO_COPY)/signoff/ && rsync -a $
 
 eco-window: $(ECO_FINAL_RESULTS)/6_final.gds
 
-$(WINDOW_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.gds $(ECO_PATCH_TCL) $(ROOT)/flow/eco_function.tcl
+$(WINDOW_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.gds $(ECO_PATCH_TCL) $(ROOT)/flow/eco_function.tcl $(ROOT)/flow/eco_route.tcl
 	mkdir -p $(WINDOW_RESULTS)
 	SBS_ECO_SOURCE=$(ECO2_RESULTS)/6_final.odb SBS_ECO_SDC=$(RESULTS)/5_route.sdc SBS_ECO_PATCH=$(ECO_PATCH_TCL) \
 	    SBS_ECO_CHAINS=$(RESULTS)/scan_chains.txt SBS_DECAP_TCL=$(ROOT)/flow/decap.tcl \
@@ -252,7 +252,7 @@ $(WINDOW_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.gds $(ECO_PATCH_TCL) $(RO
 $(WINDOW_SPEF)/report.json: $(WINDOW_RESULTS)/6_final.gds $(ECO_COPY)/.patched
 	$(ECO_SIGNOFF) --only parasitics -D variant=$(WINDOW_VARIANT) -j 8 --out build/signoff/$(WINDOW_VARIANT)
 
-$(WINDOW2_RESULTS)/6_final.gds: $(WINDOW_SPEF)/report.json $(ROOT)/flow/eco_timing.tcl
+$(WINDOW2_RESULTS)/6_final.gds: $(WINDOW_SPEF)/report.json $(ROOT)/flow/eco_timing.tcl $(ROOT)/flow/eco_route.tcl
 	mkdir -p $(WINDOW2_RESULTS)
 	cp $(WINDOW_RESULTS)/scan_chains.txt $(WINDOW2_RESULTS)/scan_chains.txt
 	SBS_ECO_SOURCE=$(WINDOW_RESULTS)/6_final.odb SBS_ECO_SDC=$(RESULTS)/5_route.sdc \
@@ -269,7 +269,7 @@ WINDOW2_SPEF      = $(ECO_COPY)/build/signoff/$(WINDOW2_VARIANT)
 $(WINDOW2_SPEF)/report.json: $(WINDOW2_RESULTS)/6_final.gds $(ECO_COPY)/.patched
 	$(ECO_SIGNOFF) --only parasitics -D variant=$(WINDOW2_VARIANT) -j 8 --out build/signoff/$(WINDOW2_VARIANT)
 
-$(WINDOW3_RESULTS)/6_final.gds: $(WINDOW2_SPEF)/report.json $(ROOT)/flow/eco_timing.tcl
+$(WINDOW3_RESULTS)/6_final.gds: $(WINDOW2_SPEF)/report.json $(ROOT)/flow/eco_timing.tcl $(ROOT)/flow/eco_route.tcl
 	mkdir -p $(WINDOW3_RESULTS)
 	cp $(WINDOW2_RESULTS)/scan_chains.txt $(WINDOW3_RESULTS)/scan_chains.txt
 	SBS_ECO_SOURCE=$(WINDOW2_RESULTS)/6_final.odb SBS_ECO_SDC=$(RESULTS)/5_route.sdc \

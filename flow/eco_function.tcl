@@ -742,8 +742,9 @@ write_db $::env(RESULTS_DIR)/6_0_eco_function_guides.odb
 # above it routed clean (a routing experiment on eco-f8's database,
 # runs/eco_window.rst). Should DRT-1231 come again, every signal net loses
 # its wires and is routed from its guides, as in eco-f4 to eco-f8.
-# The global route leaves wires of its own on the nets that it routed, so
-# every changed net loses its wires again here.
+# After the global route and its antenna repair, nets without wires carry
+# wires again (seen on new nets in eco-f8), so every changed net loses its
+# wires again here.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -759,22 +760,12 @@ foreach net [$block getNets] {
 }
 utl::info FLW 96 "ECO: $rerouted nets to route again"
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_function_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message] && ![string match "*no access point*" $message]} {
-    error $message
-  }
-  utl::warn FLW 95 "ECO: routing the changed nets stopped ($message); every signal net is routed again"
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route {*}$route_args
-}
+source $::eco_dir/eco_route.tcl
+::eco_detailed_route $route_args
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
-  detailed_route {*}$route_args
+  ::eco_detailed_route $route_args
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_function_antennas.log

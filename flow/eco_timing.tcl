@@ -204,7 +204,7 @@ source $::env(SBS_DECAP_TCL)
 # Routing, fill and supplies
 # ----------------------------------------------------------------------------
 # Only the nets that repair changed are routed again, as in the functional
-# round; the global route leaves wires of its own on them, which go first.
+# round; after the global route they may carry wires again, which go first.
 # On DRT-1231 every signal net is routed again from its guides.
 set rerouted 0
 foreach net [$block getNets] {
@@ -221,22 +221,12 @@ foreach net [$block getNets] {
 }
 utl::info FLW 96 "ECO: $rerouted nets to route again"
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_timing_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message] && ![string match "*no access point*" $message]} {
-    error $message
-  }
-  utl::warn FLW 95 "ECO: routing the changed nets stopped ($message); every signal net is routed again"
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route {*}$route_args
-}
+source $::eco_dir/eco_route.tcl
+::eco_detailed_route $route_args
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
-  detailed_route {*}$route_args
+  ::eco_detailed_route $route_args
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_timing_antennas.log

@@ -306,7 +306,88 @@ folder was replaced before the run was extracted, so eco-t9 has no slack,
 routing or antenna figure; the round is to be run again on the rebuilt
 databases.
 
-6. Not Done
+6. Rebuilt Databases and Third Patch
+====================================
+
+The machine that held the work folders was replaced, so every database was
+built again from the committed files: ``make eco`` (synthesis to release
+1.1's base_eco2, 1 h 41 min on 8 threads). Sign-off's extraction and slack
+check on the rebuilt base_eco2 (run check11, flow of commit 0ccd462) read setup
++0.10993 ns and hold +0.084518 ns, the figures of final-6 (+0.110 ns and
++0.085 ns).
+
+The third patch (commit 649fd7f) keeps the comparisons beside the
+subtraction but registers narrower sums. correction is h * 1024 + l, with h
+its signed bits [15:10] and l its unsigned bits [9:0], so correction plus a
+bound is (h + c) * 1024 + s, where {c, s} = l + bound is an 11-bit sum. In
+S_CORRECT the estimator registers the two 11-bit sums (window_low_part and
+window_high_part) in place of the two 18-bit sums; in S_FINISH a sum with h
++ c of 1 or more lies above every delay, one with h + c of -1 or less below
+every delay, and otherwise s is compared with delay_now. ``make eco-proof``
+proves with Yosys's sat that these comparisons equal the 18-bit ones for all
+2^46 values of correction, bounds and delay, and fails on a form with one
+carry term inverted (both seen; CI runs it). correction[10] to [15] are read
+again, so no register is removed.
+
+==================================================  ======
+Item                                                Count
+==================================================  ======
+registers patched (cone replaced)                   39 (5 of them listed)
+registers added                                     64
+registers removed                                   0
+gates in the patched cones                          1,984
+==================================================  ======
+
+The checks of the copy's sources (run fn-4): design 14 of 14, bench 17 of
+17, mutants 90.0% of all and 90.0% of control (27 of 30 and 18 of 20
+caught), coverage 99.3% of lines and 98.9% of branches.
+
+Timed without wires at the slow corner (OpenSTA on the two synthesised
+netlists, 7.142 ns clock), the latest input of the 18-bit sums arrived at
+3.14 ns and that of the 11-bit sums at 3.05 ns; new_delay at 2.53 ns and
+2.48 ns. The logic alone therefore met the clock with the second patch too:
+eco-f6's misses of up to 3.97 ns came from the placed wires and from the
+new gates at their smallest size, which the timing round repairs.
+
+The functional round now frees room by demand: the decoupling cells nearest
+each new cell's place go until their width is 1.25 times the cell's, in
+place of a fixed reach of 12 um and two rows. A new register now takes the
+nearest leaf with a free sink and a scan flop linking directly to the next
+scan input; eco-f7 had stopped with FLW-0078, where the nearest leaf of
+u_estimator.window_hit had every scan link behind a hold buffer.
+
+eco-f8 (commit fce7d5f, with that leaf choice) removed 569 dead cells and
+3,256 decoupling cells, moved a new cell by 104.1 um at most in
+legalisation, changed 2,574 nets, and routed every signal net again. Sign-off
+on it (run probe-f8):
+
+===========  ==================================================================
+Check        Result
+===========  ==================================================================
+slack        fail: setup -4.876 ns at the slow corner,
+             u_fft.twiddle1_w_q[30] to u_fft.twiddle1_re_part0_q[11] through
+             23 gates of the new FFT cone (mostly single-drive gates on 7 to 91 fF),
+             42 of 17,151 endpoints, 39.8 ns in all; hold +0.036 ns
+electrical   fail: fanout up to 14 on 49 pins (placement buffers and
+             u_regs.command_address_q, which the patch's gates joined), one
+             pin at 304.6 fF (at most 300)
+frozen       pass, 7 of 7
+goals        nets_rerouted 16,569 (at most 8,500)
+===========  ==================================================================
+
+A routing experiment (exp-b) took eco-f8's database before its detailed
+routing, which the round now writes, removed the wires of only the 2,574
+nets whose pins had changed against release 1.1, and ran detailed routing
+on 4 threads: no DRT-1231 came, and it ended with 0 violations after 35
+minutes (4,622 violations after the first iteration). Of 1,508 unchanged
+nets sampled, 1,498 kept their signed wires exactly. Both rounds now route
+only the changed nets, and fall back to routing every net on DRT-1231. The
+timing round also repairs to the kit's fanout limit of 8, which the
+constraints do not state.
+
+EOF_F9
+
+7. Not Done
 ===========
 
 No whole sign-off run was made on a database of release 1.2, so power, IR
