@@ -385,7 +385,89 @@ only the changed nets, and fall back to routing every net on DRT-1231. The
 timing round also repairs to the kit's fanout limit of 8, which the
 constraints do not state.
 
-EOF_F9
+eco-f9 (commit 754694b) is the first functional round that routes only the
+changed nets: 2,574 nets lost their wires, detailed routing ended with 0
+violations (4,622, 2,248, 2,162, 128 and 0 after its iterations, as in
+exp-b), and antenna repair found 2 violations and then none. The router had
+also laid again parts of 520 nets that the round did not change. Sign-off's
+extraction then stopped: three clock trunk nets (clk_trunk_always_on_0,
+clk_trunk_tracking_0 and clk_trunk_spectral_0) had partial parasitics, and
+sign-off's routing check (run route-f9) found them open, each with a Metal5
+piece under the minimum area. They carry the trunk's non-default rule, and
+the router had re-laid parts of them. Both rounds now route again whole
+every net with a non-default rule whose wires the router changed
+(flow/eco_route.tcl).
+
+eco-f10 (commit 9e669f0) routed the same 2,574 changed nets to 0
+violations; the router had then re-laid parts of 80 of the 84 nets with a
+non-default rule, which were routed again whole, and after one round of
+antenna repair (2 violations found) the router re-laid none. Sign-off on it
+(run probe-f10):
+
+===========  ==================================================================
+Check        Result
+===========  ==================================================================
+parasitics   pass, 3 of 3
+slack        fail: setup -4.962 ns at the slow corner, u_fft.twiddle1_w_q[30] to
+             u_fft.twiddle1_re_part0_q[11], 18 of 17,151 endpoints, 34.9 ns in
+             all; hold +0.039 ns
+electrical   fail: fanout up to 14 on 49 pins, as on eco-f8; slew and
+             capacitance pass
+frozen       pass, 7 of 7
+goals        cells_added 2,048 (at most 3,500), nets_rerouted 3,672 (at most
+             8,500), cells_moved 0: all three pass
+===========  ==================================================================
+
+The 18 endpoints, timed by an OpenSTA session on the same database and
+sign-off's slow extraction: the five FFT twiddle registers (-4.50 to -4.96
+ns) and 13 of the 22 window sums (-0.06 to -1.55 ns). The window sums missed
+by up to 3.97 ns on eco-f6 before the timing round; the narrower sums and
+the placement by demand took most of that away.
+
+The trunk report (``make trunk-report`` on eco-f10 with probe-f10's
+extraction) fails: clk_smp skew at the slow corner is 0.516 ns (at most 0.5;
+release 1.1 had 0.442 ns), with the latest sink at 2.589 ns in the estimator
+region, where the new registers hang on leaves whose drivers lie 61 to 153
+um from them (FLW-0071). Insertion (2.589 ns slow, 1.108 ns fast) and every
+enable slack pass.
+
+The timing round on eco-f10 (eco-t10, commit 9e669f0) repaired on
+sign-off's extraction with the fanout limit of 8: 186 cells added or resized
+(21 of them hold buffers), 22 signed cells made wider given their old size
+back, none moved; its own reading was -2.36 ns setup (at
+u_fft.twiddle1_re_part0_q[11], where it only sized gates and inserted no
+buffer) and +0.10 ns hold. It routed 1,402 changed nets to 0 violations,
+then again 81 nets with a non-default rule that the router had re-laid, and
+one antenna round found 1 violation and then none. Sign-off on it (run
+probe-t10):
+
+===========  ==================================================================
+Check        Result
+===========  ==================================================================
+parasitics   pass, 3 of 3
+slack        fail: setup -3.624 ns at the slow corner, u_fft.twiddle1_w_q[4] to
+             u_fft.twiddle1_re_part0_q[11], 22 of 17,151 endpoints, 31.72 ns in
+             all; hold +0.095 ns
+electrical   pass, 19 of 19
+frozen       pass, 7 of 7
+goals        cells_added 2,150 (at most 3,500), nets_rerouted 3,872 (at most
+             8,500), cells_moved 0: all three pass; the pending row of
+             nets_rerouted is removed
+===========  ==================================================================
+
+The 22 endpoints (OpenSTA on the same database and extraction): the five FFT
+twiddle registers (-3.45 to -3.62 ns), 13 window sums (-0.14 to -1.84 ns;
+window_high_part[10] the worst), u_regs.rsp_rdata[0] (-0.21 ns) and three
+bits of new_delay (-0.05 to -0.13 ns). The window sums read worse than
+before the round (up to -1.55 ns on eco-f10): repair judged the rerouted
+nets without their wires. The trunk report on eco-t10 fails on clk_smp skew
+at the slow corner, 0.522 ns (insertion 2.598 ns; enables pass).
+
+The FFT cones need more than sizing: the next steps are to place their
+cells where the swept cones of release 1.1 lay, or to let repair buffer
+them, and to hang the estimator's new registers on the leaves nearest to
+them. A second timing round (variant base_window3) on probe-t10's
+extraction was not run.
 
 7. Not Done
 ===========
@@ -394,3 +476,8 @@ No whole sign-off run was made on a database of release 1.2, so power, IR
 drop, DRC, LVS and the project's own scripts (trunk report, scan shift,
 gated share, four-state simulation) have not been run on it, and no
 hand-off views of release 1.2 were written.
+Sign-off's equivalence, structure and rtl checks were last run on the second
+patch (probe-f5, early-f), not on the third. The routing check was run on
+eco-f9 only (route-f9). The clock nets that eco-f10 routed again whole (80
+of 84 with a non-default rule) were measured by the trunk report on eco-f10
+only (section 6).

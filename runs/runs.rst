@@ -57,6 +57,14 @@ probe-f5    b454079       sign-off, part      -11.38  -316.4  \-      \-        
 eco-t6      b454079       ECO repair          -6.16   \-      +0.10   \-        \-   \-          eco_window.rst
 eco-f6      0ccd462       ECO, GDS            -3.968  -93.26  +0.049  \-        0    \-          eco_window.rst
 eco-t7, t8  0ccd462\*     ECO repair          -1.72   \-      +0.10   \-        \-   \-          eco_window.rst
+check11     0ccd462       sign-off, part      +0.110  \-      +0.085  \-        \-   \-          eco_window.rst
+fn-4        649fd7f       sign-off, function  \-      \-      \-      \-        \-   \-          eco_window.rst
+eco-f7      ff5eed2       ECO, new registers  \-      \-      \-      \-        \-   \-          eco_window.rst
+eco-f8      fce7d5f       ECO, GDS            -4.876  -39.8   +0.036  \-        0    \-          eco_window.rst
+exp-b       fce7d5f       ECO routing         \-      \-      \-      \-        0    \-          eco_window.rst
+eco-f9      754694b       ECO, GDS            \-      \-      \-      \-        0    \-          eco_window.rst
+eco-f10     9e669f0       ECO, GDS            -4.962  -34.9   +0.039  \-        0    \-          eco_window.rst
+eco-t10     9e669f0       ECO, GDS            -3.624  -31.72  +0.095  \-        0    \-          eco_window.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
@@ -120,3 +128,15 @@ eco-t7 and eco-t8 timing rounds on it that stopped in legalisation and in
 the global route; they ran earlier states of flow/eco_timing.tcl, whose
 fixes commit 0ccd462 holds (marked \*). Their hold is the repair's
 reading; probe-t5 and probe-f5 found no hold miss.
+
+check11 is sign-off's extraction and slack check on release 1.1's database
+as rebuilt on a new machine (base_eco2, flow of 0ccd462); its figures are
+final-6's. fn-4 is the copy's design, bench, mutants and coverage on the
+third patch. eco-f7 stopped while hanging the new registers on their leaves
+(FLW-0078). eco-f8 to eco-f10 are functional rounds of the third patch, with
+the figures of sign-off's probes on them (probe-f8, probe-f10): eco-f8
+routed every signal net again, eco-f9 and eco-f10 only the changed ones, and
+sign-off found three trunk nets of eco-f9 open (route-f9), which eco-f10
+mends. eco-t10 is the timing round on eco-f10, with the figures of
+sign-off's probe on it (probe-t10). exp-b is an OpenROAD session that routed only eco-f8's changed nets
+without writing a release database.

@@ -35,10 +35,12 @@ open. Power on the workload fell from 93.2 mW to
 **Release 1.2 is not signed off.** It adds a delay window to the tracking
 loop (DELAY_WINDOW at 0x000C and STATUS bit 6) as a functional ECO on release
 1.1's routed database. Its patches, its copy of the project, the ECO scripts
-and its sign-off configuration are in place, and its design, bench, mutants,
-coverage, structure and RTL match pass. The equivalence check leaves five
-FFT registers undecided, the ECO routes every signal net again, the timing
-round's first routed database (eco-t5) has not been extracted, and no whole
+and its sign-off configuration are in place; the copy's design, bench,
+mutants and coverage pass, and on the timing round's database (eco-t10)
+the ECO's goals (cells added, nets rerouted, no cell moved), the frozen
+check and the electrical check pass. Setup misses by 3.624 ns, mostly on the
+five FFT registers whose cones the patch takes from the new netlist, the
+trunk report's clk_smp skew is 0.522 ns against 0.5 ns, and no whole
 sign-off run of release 1.2 was made (section Release 1.2). The block is delivered as release 1.1.
 
 ## Targets and results
@@ -211,52 +213,59 @@ signed off with `ECO_FINAL_VARIANT=base_window3`.
 ![ECO cells of release 1.2](doc/images/eco_window.png)
 
 The picture (flow/picture.py with `-rd mark='^(eco_|u_regs\.window_|u_estimator\.(lower_q|upper_q|window_))'`
-on base_window's DEF) shows the functional round's database (eco-f6, commit
-0ccd462) by unit as above, with the ECO's 2,117 new cells marked in magenta:
+on base_window's DEF) shows the functional round's database (eco-f10, commit
+9e669f0) by unit as above, with the ECO's 2,048 new cells marked in magenta:
 the window logic beside u_regs and u_estimator in the middle of the north
 half, and the five FFT twiddle cones in the west.
 
 Release 1.2 is not signed off; the block is delivered as release 1.1, whose
-figures the targets table above gives. The second patch (commit b454079)
-compares the window bounds beside the subtraction: the estimator registers
-correction plus each bound in S_CORRECT, so that new_delay is 17 gate levels
-deep instead of 27. It also takes the cones of five FFT registers from the
-new netlist (eco/undecided_registers.txt), so that equivalence is decided,
-and removes the six correction bits that nothing reads any more. Measured so
-far (runs/eco_window.rst):
+figures the targets table above gives. The machine that held the work
+folders was replaced, so every database was built again from the committed
+files; sign-off's slack check on the rebuilt release 1.1 database (run
+check11) read +0.10993 ns setup and +0.084518 ns hold, as final-6 did.
+
+The third patch (commit 649fd7f) compares the window bounds beside the
+subtraction through 11-bit sums: S_CORRECT registers the low ten bits of
+correction plus each bound, and S_FINISH decides from the high bits of
+correction whether the whole sum lies above or below every delay.
+`make eco-proof` proves these comparisons equal to the 18-bit sums for every
+input. The patch also takes the cones of five FFT registers from the new
+netlist (eco/undecided_registers.txt), so that equivalence is decided. The
+functional round now frees room beside each new cell by demand, and both
+rounds route again only the nets that they changed, plus the clock nets
+with a non-default rule that the router re-laid (flow/eco_route.tcl).
+Measured (runs/eco_window.rst, sections 5 and 6):
 
 | Item | Result | Run |
 |---|---|---|
-| Patch | 39 registers' cones replaced (5 listed), 76 registers added, 6 removed, 2,041 gates | eco_patch.py on b454079 |
-| Design and bench of the copy | 14 of 14, 17 of 17 (12 runs, all passing) | fn-3 |
-| Mutants, all and control | 90.0% and 90.0% | fn-3 |
-| Line and branch coverage | 99.3% and 98.9% | fn-3 |
-| Equivalence | pass, 8,348 of 8,348 registers | probe-f5 on eco-f5 |
-| Structure | pass, 7 of 7 | probe-f5 on eco-f5 |
-| Functional round | 2,117 cells added, 596 swept, 0 router violations | eco-f6, commit 0ccd462 |
-| Frozen, cells moved, cells added | pass; 0; 2,117 (at most 3,500) | probe-f6 on eco-f6 |
-| Setup and hold on sign-off's extraction | -3.968 ns (36 endpoints, 35 of them the window sums), +0.049 ns | probe-f6 on eco-f6 |
-| Fanout | 52 pins over 8 (buffers that the patch's gates joined) | probe-f6 on eco-f6 |
-| Timing repair on that extraction, before routing | -1.72 ns, +0.10 ns | eco-t7 |
-
-A later timing round, eco-t9 (0ccd462), passed its global route and was in
-detailed routing when its session ended; its work folder was lost with the
-machine, so it gives no figure.
+| Patch | 39 registers' cones replaced (5 listed), 64 registers added, none removed, 1,984 gates | eco_patch.py on 649fd7f |
+| Design and bench of the copy | 14 of 14, 17 of 17 (12 runs, all passing) | fn-4 |
+| Mutants, all and control | 90.0% and 90.0% | fn-4 |
+| Line and branch coverage | 99.3% and 98.9% | fn-4 |
+| Equivalence, structure | pass, 8,348 of 8,348 registers; pass, 7 of 7 | probe-f5 on eco-f5 (second patch; not run on the third) |
+| Functional round | 2,048 cells added, 569 swept, 2,574 nets routed again, 0 router violations | eco-f10, commit 9e669f0 |
+| Frozen, cells moved, cells added, nets rerouted | pass; 0; 2,048 (at most 3,500); 3,672 (at most 8,500) | probe-f10 on eco-f10 |
+| Setup and hold on sign-off's extraction | -4.962 ns (18 endpoints: 5 FFT twiddle registers, 13 window sums at -0.06 to -1.55 ns), +0.039 ns | probe-f10 on eco-f10 |
+| Fanout | 49 pins over 8 (buffers and registers that the patch's gates joined) | probe-f10 on eco-f10 |
+| Timing round | 186 cells added or resized, 1,402 nets routed again, 0 router violations | eco-t10, commit 9e669f0 |
+| Frozen, electrical, goals on the timing round | pass, 7 of 7; pass, 19 of 19 (fanout repaired); cells_added 2,150, nets_rerouted 3,872, cells_moved 0, all pass | probe-t10 on eco-t10 |
+| Setup and hold on sign-off's extraction | -3.624 ns (22 endpoints, 31.72 ns in all), +0.095 ns | probe-t10 on eco-t10 |
+| clk_smp skew and insertion, slow (trunk report) | 0.522 ns (at most 0.5), 2.598 ns | make trunk-report on eco-t10 |
 
 Open for release 1.2:
 
-* Setup: the new window sums (the mean shifted by 3 + LOOP_SHIFT, plus a
-  10-bit bound, in the one cycle of S_CORRECT) are 24 gate levels after
-  placement and miss by up to 3.97 ns at the slow corner on eco-f6. A
-  carry-select form synthesised to the same depth. The sum needs another
-  cycle or a shallower adder that synthesis keeps, which changes the patch.
-* The timing round has not yet produced a database that sign-off has read
-  on the second patch (eco-t7 and eco-t8 stopped in legalisation and global
-  routing; both causes are mended in the script).
-* Routing only the changed nets stopped three times with DRT-1231 (a pin of
-  a new cell or of a rewired scan flop without an access point), so every
-  signal net is routed again. The goal nets_rerouted is missed (16,078 of at
-  most 8,500 nets changed on eco-f6) and stands in signoff/pending.
+* Setup, -3.624 ns on eco-t10: the five FFT twiddle registers whose cones
+  come from the new netlist miss by 3.45 to 3.62 ns (23 gate levels of the
+  new cone, placed by the weighted mean of their neighbours and only sized
+  by repair, which buffered nothing there); 13 of the 22 window sums by 0.14
+  to 1.84 ns; new_delay and one u_regs.rsp_rdata bit by up to 0.21 ns.
+* Clock skew: the trunk report reads 0.522 ns at the slow corner on eco-t10
+  (0.516 ns on eco-f10; release 1.1 0.442 ns). The estimator's new
+  registers hang on leaves whose drivers lie up to 153 um away, and the
+  router re-laid 81 of the 84 clock nets with a non-default rule, which the
+  rounds then routed again whole.
+* The equivalence and structure checks have not been run on the third
+  patch's database.
 * No whole sign-off run, own script (trunk report, scan shift, gated share,
   four-state simulation) or hand-off view has been run on release 1.2, and
   its power is not measured.
@@ -362,7 +371,8 @@ The test command is:
 It runs the model's tests, checks that the committed vectors are what the
 model writes, runs `signoff run signoff/sbs.toml --only lock,design,bench,mutants,coverage`,
 applies the release 1.2 patches to a copy and runs its model tests and
-`signoff/sbs_eco.toml --only design,bench` there,
+`signoff/sbs_eco.toml --only design,bench` there, proves the patch's window
+comparisons equal to the sums that they replace (`make eco-proof`),
 takes the design through synthesis, floorplan and placement (`make place`,
 which also runs the floorplan and grid checks), and runs `signoff run --early`
 on the placed database.
@@ -381,6 +391,7 @@ Other targets:
 | `make negative` | each own check run on a bad input, which it must fail |
 | `make signoff-1.1` | release 1.1: every stage that changed, then `signoff run` on base_eco2, the project's own scripts and the hand-off views; `SIGNOFF_FLAGS=--release` or `--record` is passed on |
 | `make eco-source`, `make eco-synth` | the patched copy of release 1.2 in build/eco/src, its vectors and its synthesis |
+| `make eco-proof` | Yosys's sat proves the window comparisons of the RTL patch equal to 18-bit sums for every input, and must fail on a spoiled form |
 | `make eco-window` | the release 1.2 ECO on release 1.1's database (base_window, base_window2) |
 | `make signoff` | release 1.2: the ECO, `signoff run signoff/sbs_eco.toml` from the copy's root, the project's scripts on the ECO's database and its hand-off views in build/handoff12 |
 | `make trunk-report` | insertion, skew and enable slack per region at both corners |
