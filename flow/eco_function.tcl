@@ -365,97 +365,49 @@ foreach name $removed_outputs {
 # ----------------------------------------------------------------------------
 # Places of the new cells
 # ----------------------------------------------------------------------------
-# Each new cell is pulled toward the drivers of its inputs and the loads of
-# its output, each output load weighing 1/k for k loads, and never toward the
-# other loads of an input net: with those, a gate that reads a register of
-# another unit (u_regs.loop_shift, say) was drawn into that unit, and the
-# first window patch had nets of 100 to 160 fF between neighbouring gates.
-# Start cells stay where they are; new cells take the weighted mean of their
-# neighbours, pass after pass, until the largest step is under a micron.
-proc ::eco_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# The new cells are placed by the global placer with every start cell fixed.
+# Up to eco-f10 each new cell took the weighted mean of its neighbours' places,
+# pass after pass; the cells of one cone then met on a few spots, and
+# legalisation spread them ring by ring around those spots: the nets of the
+# patch had a median half-perimeter of 58 um, and the routed FFT cones missed
+# setup by up to 4.96 ns (probe-f10). On eco-f10's database the placer and
+# legalisation below gave a median of 20.5 um, and took the FFT cones from
+# -1.82 ns to +1.00 ns at the placement estimate (placement experiment gpl-1,
+# runs/eco_window.rst).
+#
+# Every decoupling cell goes first, so that the placer sees the whole free
+# area; decap.tcl lays them again in the gaps before detailed routing, as in
+# the timing round.
+set removed_decaps {}
+set decaps {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    lappend decaps $inst
+  }
 }
+foreach inst $decaps {
+  lappend removed_decaps [$inst getName]
+  odb::dbInst_destroy $inst
+}
+utl::info FLW 75 "ECO: [llength $removed_decaps] decoupling cells removed"
 
-set ::eco_links {}
+foreach inst [$block getInsts] {
+  if {[info exists ::start_status([$inst getName])] && [$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 foreach inst $::new_cells {
-  set links {}
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$term isOutputSignal]} {
-      set loads {}
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst && [$other isInputSignal]} {
-          lappend loads [$other getInst]
-        }
-      }
-      foreach load $loads {
-        lappend links $load [expr {1.0 / [llength $loads]}]
-      }
-    } else {
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst && [$other isOutputSignal]} {
-          lappend links [$other getInst] 1.0
-        }
-      }
-    }
-  }
-  dict set ::eco_links $inst $links
+  $inst setPlacementStatus PLACED
 }
-
-proc ::eco_place_of {inst} {
-  if {[info exists ::placed_at($inst)]} {
-    return $::placed_at($inst)
+global_placement -density 0.75 -skip_io -pad_left 0 -pad_right 0
+foreach inst [$block getInsts] {
+  if {[info exists ::start_status([$inst getName])]} {
+    $inst setPlacementStatus $::start_status([$inst getName])
   }
-  if {[[$inst getMaster] isBlock]} {
-    return [::eco_centre $inst]
-  }
-  return [$inst getLocation]
 }
-
 foreach inst $::new_cells {
-  set ::placed_at($inst) ""
+  set ::placed_at($inst) [$inst getLocation]
 }
-for {set pass 0} {$pass < 400} {incr pass} {
-  set open 0
-  set step 0
-  foreach inst $::new_cells {
-    set sx 0.0
-    set sy 0.0
-    set sw 0.0
-    foreach {other weight} [dict get $::eco_links $inst] {
-      set place [::eco_place_of $other]
-      if {$place eq ""} {
-        continue
-      }
-      lassign $place x y
-      set sx [expr {$sx + $weight * $x}]
-      set sy [expr {$sy + $weight * $y}]
-      set sw [expr {$sw + $weight}]
-    }
-    if {$sw > 0} {
-      set x [expr {int($sx / $sw)}]
-      set y [expr {int($sy / $sw)}]
-      if {$::placed_at($inst) ne ""} {
-        lassign $::placed_at($inst) ox oy
-        set step [expr {max($step, abs($x - $ox) + abs($y - $oy))}]
-      } else {
-        set step [expr {max($step, 1000 * $dbu)}]
-      }
-      set ::placed_at($inst) [list $x $y]
-    } else {
-      incr open
-    }
-  }
-  if {$open == 0 && $step < $dbu} {
-    break
-  }
-}
-utl::info FLW 91 [format "ECO: new cells placed in %d passes, last step %.2f um, %d without a placed neighbour" \
-  [expr {$pass + 1}] [expr {double($step) / $dbu}] $open]
 
 # ----------------------------------------------------------------------------
 # Clock, reset and scan of new registers
@@ -515,17 +467,34 @@ foreach entry $new_registers {
     if {[dict exists $leaves $leaf]} {
       continue
     }
-    set driver ""
+    # The leaf's cost is the distance to its nearest sink, new registers
+    # that it took already included: each new register lengthens its leaf
+    # by about that much. With the distance to the leaf's driver, leaves took
+    # up to five registers 115 to 181 um from their sinks in eco-f10, and
+    # their sinks came 0.2 ns later than in release 1.1 (clk_smp skew
+    # 0.522 ns in probe-t10)
+    set nearest ""
+    set near_place ""
     foreach term [$leaf getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set sink [$term getInst]
+      if {[info exists ::placed_at($sink)]} {
+        lassign $::placed_at($sink) sx sy
+      } else {
+        lassign [$sink getLocation] sx sy
+      }
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set near_place [list $sx $sy]
       }
     }
-    if {$driver eq ""} {
+    if {$nearest eq ""} {
       continue
     }
-    lassign [$driver getLocation] lx ly
-    dict set leaves $leaf [list [expr {abs($lx - $x) + abs($ly - $y)}] $other]
+    dict set leaves $leaf [list $nearest $other $near_place]
   }
   # The nearest leaf with a free sink and a scan flop whose output drives
   # the next scan input directly, so that the chain can go on from it: on
@@ -534,7 +503,7 @@ foreach entry $new_registers {
   set best ""
   set link ""
   foreach {leaf entry} [lsort -stride 2 -integer -index {1 0} $leaves] {
-    lassign $entry distance other
+    lassign $entry distance other place
     if {[::eco_sinks $leaf] >= 8} {
       continue
     }
@@ -542,6 +511,7 @@ foreach entry $new_registers {
     if {$link ne ""} {
       set best $leaf
       set best_distance $distance
+      set best_place $place
       set sibling $other
       break
     }
@@ -552,9 +522,10 @@ foreach entry $new_registers {
   ::eco_connect [$inst findITerm CLK] $best
   ::eco_connect [$inst findITerm RESET_B] [[$sibling findITerm RESET_B] getNet]
   ::eco_connect [$inst findITerm SCE] [[$sibling findITerm SCE] getNet]
-  utl::info FLW 71 [format "ECO: %s on leaf %s (%d sinks, driver %.0f um away), beside %s" [$inst getName] \
+  utl::info FLW 71 [format "ECO: %s on leaf %s (%d sinks, nearest %.0f um away), beside %s" [$inst getName] \
     [$best getName] [::eco_sinks $best] [expr {double($best_distance) / $dbu}] [$sibling getName]]
   lappend chain_inserts [list $link $inst]
+  set ::placed_at($inst) $best_place
 }
 
 # Each new register joins the chain of its sibling, right after it. The
@@ -589,81 +560,67 @@ dict for {chain entry} $chain_lengths {
 close $handle
 
 # ----------------------------------------------------------------------------
-# Placement
+# New registers beside their leaves
 # ----------------------------------------------------------------------------
-# Decoupling cells nearest to each new cell's place are removed until their
-# width is 1.25 times the new cell's, so that every new cell finds room
-# beside its place. With a fixed reach (12 um and two rows about each place)
-# the second patch, whose cells settle on few places, freed too little room
-# there and legalisation moved a new cell by 156.4 um (eco-f6). The decaps
-# are binned in squares of 10 um and searched ring by ring, nearest first
-# within each ring. Every start cell is locked while the new ones are
-# legalised.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set removed_decaps {}
-foreach inst $::new_cells {
-  lassign $::placed_at($inst) x y
-  if {$x eq ""} {
-    utl::error FLW 74 "ECO: [$inst getName] has no placed neighbour"
+# Each new register goes to the nearest sink of the leaf that it took (set
+# above), and the placer places the patch's gates again with the registers
+# fixed there. Leaves with a free sink lay up to 331 um from the registers
+# that the placer had put beside their logic (FLW-0071 in the first round with
+# the placer, eco-f11, stopped in routing): each such register lengthens
+# its leaf by that much and makes every sink on it late, while a long data
+# net can take repair buffers.
+# The registers are legalised first, with every other cell locked, so that
+# they hold sites of their own; fixed on top of start cells, they had left
+# the placer an overflow that it could not clear (1,603 iterations), and it
+# spread the FFT cones, which have no new register, to -3.77 ns at the
+# placement estimate (eco-f12, stopped before routing). The placer then
+# starts from its first placement.
+foreach inst [$block getInsts] {
+  if {[info exists ::start_status([$inst getName])] && [$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
   }
+}
+set new_gates {}
+foreach entry $new_registers {
+  set inst [lindex $entry 0]
+  lassign $::placed_at($inst) x y
   $inst setOrient R0
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  set ::new_register($inst) 1
 }
-
-set bin [expr {10 * $dbu}]
-array unset ::decap_bin
-foreach inst [$block getInsts] {
-  if {![string match decap_* [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] ix iy
-  lappend ::decap_bin([expr {$ix / $bin}],[expr {$iy / $bin}]) \
-    [list [$inst getName] $ix $iy [[$inst getMaster] getWidth]]
-}
-array unset ::decap_gone
-set short 0
 foreach inst $::new_cells {
-  lassign $::placed_at($inst) x y
-  set need [expr {1.25 * [[$inst getMaster] getWidth]}]
-  set got 0
-  set bx [expr {$x / $bin}]
-  set by [expr {$y / $bin}]
-  for {set ring 0} {$got < $need && $ring <= 40} {incr ring} {
-    set candidates {}
-    for {set dx -$ring} {$dx <= $ring} {incr dx} {
-      for {set dy -$ring} {$dy <= $ring} {incr dy} {
-        if {max(abs($dx), abs($dy)) != $ring || ![info exists ::decap_bin([expr {$bx + $dx}],[expr {$by + $dy}])]} {
-          continue
-        }
-        foreach entry $::decap_bin([expr {$bx + $dx}],[expr {$by + $dy}]) {
-          lassign $entry name ix iy width
-          if {![info exists ::decap_gone($name)]} {
-            lappend candidates [list [expr {abs($ix - $x) + abs($iy - $y)}] $name $width]
-          }
-        }
-      }
-    }
-    foreach candidate [lsort -integer -index 0 $candidates] {
-      if {$got >= $need} {
-        break
-      }
-      lassign $candidate distance name width
-      set ::decap_gone($name) 1
-      odb::dbInst_destroy [$block findInst $name]
-      lappend removed_decaps $name
-      set got [expr {$got + $width}]
-    }
-  }
-  if {$got < $need} {
-    incr short
+  if {![info exists ::new_register($inst)]} {
+    $inst setPlacementStatus LOCKED
+    lappend new_gates $inst
   }
 }
-if {$short > 0} {
-  utl::warn FLW 94 "ECO: $short new cells found too few decoupling cells within 400 um to remove"
+detailed_placement
+foreach entry $new_registers {
+  [lindex $entry 0] setPlacementStatus LOCKED
 }
-utl::info FLW 75 "ECO: [llength $removed_decaps] decoupling cells removed beside the new cells"
+foreach inst $new_gates {
+  $inst setPlacementStatus PLACED
+}
+global_placement -skip_initial_place -density 0.75 -skip_io -pad_left 0 -pad_right 0
+foreach inst [$block getInsts] {
+  if {[info exists ::start_status([$inst getName])]} {
+    $inst setPlacementStatus $::start_status([$inst getName])
+  }
+}
+foreach inst $::new_cells {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $new_gates {
+  set ::placed_at($inst) [$inst getLocation]
+}
+utl::info FLW 98 "ECO: [llength $new_gates] new gates placed again beside [llength $new_registers] new registers"
 
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The new cells are legalised where the placer put them, with every start
+# cell locked.
 set locked {}
 foreach inst [$block getInsts] {
   if {[info exists ::start_status([$inst getName])]} {

@@ -469,7 +469,54 @@ them, and to hang the estimator's new registers on the leaves nearest to
 them. A second timing round (variant base_window3) on probe-t10's
 extraction was not run.
 
-7. Not Done
+7. Placed Cones
+===============
+
+A placement experiment (gpl-1, an OpenROAD session on eco-f10's database
+before detailed routing, commit 6977204) asked where the FFT cones' misses
+came from. With every decoupling cell removed and every start cell fixed,
+the global placer placed the 2,069 new cells (the patch's 2,048 and 21
+antenna diodes) at a target density of 0.75, and the detailed placer
+legalised them. Timed at the slow corner with the placement estimate
+(OpenSTA, estimate_parasitics -placement, propagated clocks):
+
+==========================================  ============  ==========
+Figure                                      eco-f10       gpl-1
+==========================================  ============  ==========
+half-perimeter of the new cells' nets, um   189,239       118,056
+median and 90th percentile, um              58.4, 148.4   20.5, 118.1
+u_fft.twiddle1_re_part0_q[11], ns           -1.82         +1.04
+u_estimator.window_high_part[10], ns        -0.06         +1.46
+==========================================  ============  ==========
+
+A target density of 0.9 gave the same (117,515 um). The seven scan_out
+ports read -0.55 to -1.11 ns in both sessions, which read the functional
+constraints alone; sign-off times them in the shift mode. The same database
+read -4.962 ns with sign-off's extraction (probe-f10), so its routed nets
+cost more than the estimate shows: long nets routed among the signed wires.
+
+The functional round now places its new cells so (flow/eco_function.tcl):
+every decoupling cell goes, the placer places the new cells with every start
+cell fixed, and decap.tcl lays the decoupling cells again before detailed
+routing, as the timing round did already. A new register takes the leaf
+whose nearest sink lies nearest to it, counting the new registers that the
+leaf took already, in place of the leaf whose driver lies nearest.
+
+eco-f11, the first such round, hung the estimator's registers on leaves
+whose nearest sink lay up to 331 um from them (FLW-0071); the leaves with
+a free sink lie away from the logic. It was stopped in routing. The round
+now puts each new register at its leaf's nearest sink and places the
+patch's gates again with the registers fixed there. eco-f12 fixed the
+registers on top of start cells; the placer could not clear that overflow
+(1,603 iterations), spread the FFT cones, which hold no new register, and
+they read -3.77 ns at the placement estimate; it was stopped in routing.
+The registers are now legalised first and the placer starts from its first
+placement. On eco-f13's database before detailed routing (OpenSTA as for
+gpl-1): u_fft.twiddle1_re_part0_q[11] +1.10 ns, window_high_part[10] +1.34
+ns, and no endpoint under +0.19 ns but the scan_out ports; a new cell moved
+188.2 um at most in legalisation.
+
+8. Not Done
 ===========
 
 No whole sign-off run was made on a database of release 1.2, so power, IR
