@@ -727,6 +727,11 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_function_antennas.log
 
+# The legaliser's view of the rows dates from its last run, before decap.tcl;
+# check_placement reads the database again. Without it, a round that needed
+# no antenna repair after detailed routing (and so no legalisation) placed
+# fill over all 71,419 decaps (DPL-0033 in eco-t13)
+check_placement
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
