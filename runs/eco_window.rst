@@ -516,15 +516,85 @@ gpl-1): u_fft.twiddle1_re_part0_q[11] +1.10 ns, window_high_part[10] +1.34
 ns, and no endpoint under +0.19 ns but the scan_out ports; a new cell moved
 188.2 um at most in legalisation.
 
+eco-f13 (commit 8c944bf) removed 569 dead cells and 72,873 decoupling
+cells (decap.tcl laid 71,440 again), changed 2,574 nets and routed them to
+0 violations; the router re-laid 80 nets with a non-default rule, which
+were routed again whole, and two antenna rounds (2 violations, then 1) left
+none. Sign-off on it (run probe-f13):
+
+===========  ==================================================================
+Check        Result
+===========  ==================================================================
+parasitics   pass, 3 of 3
+slack        pass, 39 of 39: setup +0.114 ns at the slow corner, hold +0.048 ns
+electrical   fail: fanout up to 14 on 49 pins, as on eco-f8 and eco-f10, which
+             the timing round repairs
+frozen       pass, 7 of 7
+goals        cells_added 2,048, nets_rerouted 3,652, cells_moved 0: all three
+             pass
+===========  ==================================================================
+
+The trunk report on eco-f13 with probe-f13's extraction passes: clk_smp
+insertion 2.555 ns and skew 0.495 ns at the slow corner, 1.103 ns and 0.198
+ns at the fast corner, enable slack positive. The latest sinks are u_regs's
+window registers, six of which one always-on leaf of three sinks took.
+
+The timing round on eco-f13 (eco-t13) repaired 104 cells and routed 289
+nets to 0 violations, then placed fill over all 71,419 decaps and stopped
+with DPL-0033: the legaliser's view of the rows dated from its last run,
+before decap.tcl, and with no antenna violation after routing no repair
+renewed it. A scratch session reproduced it (71,478 overlaps) and showed
+that check_placement ahead of fill cures it; both rounds now run it
+(commit db9fdb6).
+
+The timing round again on eco-f13 with that fix (eco-t13b, commit db9fdb6)
+read -0.32 ns setup and +0.05 ns hold on probe-f13's extraction before
+repair (sign-off read +0.114 ns; the round reads the flow's routing
+constraints and no derates), repaired to +0.07 ns and +0.10 ns with 104
+cells added or resized (9 signed cells made wider took their old size back,
+none moved), routed 289 nets to 0 violations, then again 81 nets with a
+non-default rule that the router had re-laid, and found no antenna
+violation. Sign-off on it (run probe-t13):
+
+===========  ==================================================================
+Check        Result
+===========  ==================================================================
+parasitics   pass, 3 of 3
+slack        pass, 39 of 39: setup +0.113 ns at the slow corner, hold +0.099 ns
+electrical   pass, 19 of 19 (fanout repaired)
+frozen       pass, 7 of 7
+goals        cells_added 2,143 (at most 3,500), nets_rerouted 3,776 (at most
+             8,500), cells_moved 0: all three pass
+===========  ==================================================================
+
+The trunk report on eco-t13b with probe-t13's extraction passes: clk_smp
+insertion 2.534 ns and skew 0.474 ns at the slow corner, 1.103 ns and
+0.197 ns at the fast corner, enable slack at least 4.046 ns setup and
+0.609 ns hold.
+
+eco-f14 tried a leaf cost of 50 um more for each new register that a leaf
+had taken already (the always-on leaf then took three); its estimator
+registers went to leaves whose nearest sink lay up to 431 um away. It ran
+flow/eco_function.tcl before the fill fix and stopped with DPL-0033 like
+eco-t13, so it has no slack figure, and the change was not committed:
+eco-t13b passes the trunk report without it.
+
+The second timing round (variant base_window3) is not needed: eco-t13b
+(base_window2) is the database that ``make signoff`` signs off.
+
 8. Not Done
 ===========
 
-No whole sign-off run was made on a database of release 1.2, so power, IR
-drop, DRC, LVS and the project's own scripts (trunk report, scan shift,
-gated share, four-state simulation) have not been run on it, and no
-hand-off views of release 1.2 were written.
-Sign-off's equivalence, structure and rtl checks were last run on the second
-patch (probe-f5, early-f), not on the third. The routing check was run on
-eco-f9 only (route-f9). The clock nets that eco-f10 routed again whole (80
-of 84 with a non-default rule) were measured by the trunk report on eco-f10
-only (section 6).
+A whole sign-off run of release 1.2 (``make signoff SIGNOFF_FLAGS=--record``
+on eco-t13b, run final-12) was started at the end of the session and
+stopped with it, after lock, design, size, bench and structure had passed;
+so power, IR drop, DRC, LVS, equivalence on the final database, the record
+and the project's own scripts other than the trunk report (scan shift,
+gated share, four-state simulation) have not been run on release 1.2, and
+no hand-off views of release 1.2 were written. A first try with --record and
+--release together ended at once with SIGNOFF ERROR: the record has to be
+written in a run of its own. Sign-off's equivalence, structure and rtl
+checks passed on eco-f10's database (run early-f10: equivalence 8,342 of
+8,342 registers proved; rtl 7 of 7 with 130 of 26,811 points on random
+cycles), a database of the third patch before this section's placement
+and repair, but were not run on eco-t13b. The routing check was run on eco-f9 only (route-f9).

@@ -65,6 +65,11 @@ exp-b       fce7d5f       ECO routing         \-      \-      \-      \-        
 eco-f9      754694b       ECO, GDS            \-      \-      \-      \-        0    \-          eco_window.rst
 eco-f10     9e669f0       ECO, GDS            -4.962  -34.9   +0.039  \-        0    \-          eco_window.rst
 eco-t10     9e669f0       ECO, GDS            -3.624  -31.72  +0.095  \-        0    \-          eco_window.rst
+gpl-1       6977204       ECO placement       \-      \-      \-      \-        \-   \-          eco_window.rst
+early-f10   9e669f0       sign-off, part      \-      \-      \-      \-        \-   \-          eco_window.rst
+eco-f13     8c944bf       ECO, GDS            +0.114  0       +0.048  \-        0    \-          eco_window.rst
+eco-t13     8c944bf       ECO, fill (DPL)     \-      \-      \-      \-        0    \-          eco_window.rst
+eco-t13b    db9fdb6       ECO, GDS            +0.113  0       +0.099  \-        0    \-          eco_window.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
@@ -140,3 +145,12 @@ sign-off found three trunk nets of eco-f9 open (route-f9), which eco-f10
 mends. eco-t10 is the timing round on eco-f10, with the figures of
 sign-off's probe on it (probe-t10). exp-b is an OpenROAD session that routed only eco-f8's changed nets
 without writing a release database.
+
+gpl-1 is an OpenROAD session that placed eco-f10's new cells with the global
+placer (placement estimate only). early-f10 is sign-off's equiv, structure
+and rtl checks on eco-f10. eco-f13 is the functional round with the global
+placer and the new registers at their leaves' nearest sinks, with the
+figures of sign-off's probe on it (probe-f13); eco-t13 its timing round,
+which stopped in fill, and eco-t13b the timing round again with the fill
+fix (probe-t13). eco-f11, eco-f12 and eco-f14 were stopped or failed before
+giving a figure (runs/eco_window.rst, section 7).

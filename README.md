@@ -36,12 +36,13 @@ open. Power on the workload fell from 93.2 mW to
 loop (DELAY_WINDOW at 0x000C and STATUS bit 6) as a functional ECO on release
 1.1's routed database. Its patches, its copy of the project, the ECO scripts
 and its sign-off configuration are in place; the copy's design, bench,
-mutants and coverage pass, and on the timing round's database (eco-t10)
-the ECO's goals (cells added, nets rerouted, no cell moved), the frozen
-check and the electrical check pass. Setup misses by 3.624 ns, mostly on the
-five FFT registers whose cones the patch takes from the new netlist, the
-trunk report's clk_smp skew is 0.522 ns against 0.5 ns, and no whole
-sign-off run of release 1.2 was made (section Release 1.2). The block is delivered as release 1.1.
+mutants and coverage pass. On the timing round's database (eco-t13b, commit
+db9fdb6) sign-off's parasitics, slack (setup +0.113 ns, hold +0.099 ns),
+electrical, frozen and goal checks pass (run probe-t13), and the trunk
+report passes (clk_smp skew 0.474 ns, insertion 2.534 ns). No whole
+sign-off run of release 1.2 has finished, so power, IR drop, DRC, LVS and
+the scan, gated-share and four-state scripts are not run on it (section
+Release 1.2). The block is delivered as release 1.1.
 
 ## Targets and results
 
@@ -213,10 +214,10 @@ signed off with `ECO_FINAL_VARIANT=base_window3`.
 ![ECO cells of release 1.2](doc/images/eco_window.png)
 
 The picture (flow/picture.py with `-rd mark='^(eco_|u_regs\.window_|u_estimator\.(lower_q|upper_q|window_))'`
-on base_window's DEF) shows the functional round's database (eco-f10, commit
-9e669f0) by unit as above, with the ECO's 2,048 new cells marked in magenta:
-the window logic beside u_regs and u_estimator in the middle of the north
-half, and the five FFT twiddle cones in the west.
+on base_window2's DEF) shows the timing round's database (eco-t13b, commit
+db9fdb6) by unit as above, with the ECO's new cells marked in magenta: the
+window logic beside u_regs and u_estimator in the middle of the north half,
+and the five FFT twiddle cones in the west.
 
 Release 1.2 is not signed off; the block is delivered as release 1.1, whose
 figures the targets table above gives. The machine that held the work
@@ -251,24 +252,28 @@ Measured (runs/eco_window.rst, sections 5 and 6):
 | Frozen, electrical, goals on the timing round | pass, 7 of 7; pass, 19 of 19 (fanout repaired); cells_added 2,150, nets_rerouted 3,872, cells_moved 0, all pass | probe-t10 on eco-t10 |
 | Setup and hold on sign-off's extraction | -3.624 ns (22 endpoints, 31.72 ns in all), +0.095 ns | probe-t10 on eco-t10 |
 | clk_smp skew and insertion, slow (trunk report) | 0.522 ns (at most 0.5), 2.598 ns | make trunk-report on eco-t10 |
+| Equivalence, structure, rtl (third patch) | pass, 8,342 of 8,342 registers; pass, 7 of 7; pass, 7 of 7 | early-f10 on eco-f10 |
+| Functional round with the global placer | 2,048 cells added, 569 swept, 2,574 nets routed again, 0 router violations | eco-f13, commit 8c944bf |
+| Setup and hold on sign-off's extraction | +0.114 ns, +0.048 ns (fanout: 49 pins over 8, repaired by the timing round) | probe-f13 on eco-f13 |
+| Timing round | 104 cells added or resized, 289 nets routed again, 0 router violations | eco-t13b, commit db9fdb6 |
+| Slack, electrical, frozen on the timing round | setup +0.113 ns, hold +0.099 ns (39 of 39); 19 of 19; 7 of 7 | probe-t13 on eco-t13b |
+| Goals on the timing round | cells_added 2,143 (at most 3,500), nets_rerouted 3,776 (at most 8,500), cells_moved 0: pass | probe-t13 on eco-t13b |
+| clk_smp insertion and skew, slow and fast (trunk report) | 2.534 / 0.474 ns, 1.103 / 0.197 ns, enables positive: TRUNK PASS | make trunk-report on eco-t13b |
+
+The functional round now places the new cells with the global placer, with
+every start cell fixed and every decoupling cell laid again afterwards, and
+puts each new register at the nearest sink of the leaf that it takes
+(runs/eco_window.rst section 7): the FFT cones went from -4.962 ns (probe-f10)
+to slack met (probe-f13), and the skew from 0.522 to 0.474 ns.
 
 Open for release 1.2:
 
-* Setup, -3.624 ns on eco-t10: the five FFT twiddle registers whose cones
-  come from the new netlist miss by 3.45 to 3.62 ns (23 gate levels of the
-  new cone, placed by the weighted mean of their neighbours and only sized
-  by repair, which buffered nothing there); 13 of the 22 window sums by 0.14
-  to 1.84 ns; new_delay and one u_regs.rsp_rdata bit by up to 0.21 ns.
-* Clock skew: the trunk report reads 0.522 ns at the slow corner on eco-t10
-  (0.516 ns on eco-f10; release 1.1 0.442 ns). The estimator's new
-  registers hang on leaves whose drivers lie up to 153 um away, and the
-  router re-laid 81 of the 84 clock nets with a non-default rule, which the
-  rounds then routed again whole.
-* The equivalence and structure checks have not been run on the third
-  patch's database.
-* No whole sign-off run, own script (trunk report, scan shift, gated share,
-  four-state simulation) or hand-off view has been run on release 1.2, and
-  its power is not measured.
+* No whole sign-off run of eco-t13b has finished: a run with --record
+  (final-12) was stopped at the end of the session, after its design,
+  size, bench and structure checks had passed. Power, IR drop, DRC (extra decks
+  too), LVS, routing, equivalence and rtl on eco-t13b, the record and the
+  release run are still to be run, as are scan shift, gated share, the
+  four-state simulation and the hand-off views of release 1.2.
 * The release 1.1 base has no spare cells, so this ECO places cells on every
   layer. A change after tape-out could not be made in metal alone.
 
