@@ -70,6 +70,67 @@ foreach inst [$block getInsts] {
 # back ahead of detailed routing
 remove_fillers
 
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+# The patch's registers joined leaves of the signed tree, some of them far
+# from the leaf's other sinks: on eco-t13b six leaves of clk_aon and
+# clk_estimator_tap drove their sinks at up to 206.6 ps at typical against
+# sign-off's 150 ps (run final-13, clocks), 0.341 ns at slow. Repair does not
+# touch clock nets, so a leaf driver whose sinks see more than
+# SBS_ECO_LEAF_SLEW at slow (typical is about 0.62 times slow on these
+# leaves) takes the next size up where it stands, before repair, which then
+# sees the earlier clock. It is resized only where the wider cell overlaps
+# no other signed cell; the new cells that it overlaps move in legalisation.
+set leaf_limit [expr {[info exists ::env(SBS_ECO_LEAF_SLEW)] ? $::env(SBS_ECO_LEAF_SLEW) : 0.215}]
+set leaf_step [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8]
+set frozen_set [dict create]
+foreach inst $frozen_insts {
+  dict set frozen_set [$inst getName] 1
+}
+set leaf_slew [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  set key [[$driver getInst] getName]
+  if {![dict exists $leaf_slew $key] || [dict get $leaf_slew $key] < $slew} {
+    dict set leaf_slew $key $slew
+  }
+}
+set ::clock_resized {}
+dict for {name slew} $leaf_slew {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {$slew <= $leaf_limit || ![dict exists $leaf_step $master]} {
+    continue
+  }
+  set wider [$db findMaster [dict get $leaf_step $master]]
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [expr {$x0 + [$wider getWidth]}]
+  set blockers {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [dict exists $frozen_set [$other getName]] &&
+        [$other_box xMin] < $x1 && [$other_box xMax] > $x0 &&
+        [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      lappend blockers [$other getName]
+    }
+  }
+  if {[llength $blockers] > 0} {
+    utl::warn FLW 97 "ECO: clock leaf $name ([format %.3f $slew] ns at slow) not resized: [join $blockers {, }] in the way"
+    continue
+  }
+  $inst swapMaster $wider
+  $inst setPlacementStatus LOCKED
+  lappend ::clock_resized $name
+  utl::info FLW 98 "ECO: clock leaf $name ([format %.3f $slew] ns at slow) from $master to [$wider getName]"
+}
+utl::info FLW 99 "ECO: [llength $::clock_resized] clock leaf drivers resized above [format %.3f $leaf_limit] ns at slow"
+
 source $::env(FASTROUTE_TCL)
 set cells_before [llength [$block getInsts]]
 foreach inst [$block getInsts] {
@@ -84,7 +145,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Where repair changed nothing, the routed database stands as it is
-set changed [expr {[llength [$block getInsts]] - $cells_before}]
+set changed [expr {[llength [$block getInsts]] - $cells_before + [llength $::clock_resized]}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists master_before($name)] && $master_before($name) ne [[$inst getMaster] getName]} {

@@ -14,8 +14,11 @@ start  = "build/flow/results/ihp-sg13g2/sbs_top/base_eco2/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regs.window_*", "u_estimator.lower_q*", "u_estimator.upper_q*", "u_estimator.window_hit*",
           "u_estimator.window_low_part*", "u_estimator.window_high_part*",
-          "u_regs._*", "u_estimator._*", "u_power._*", "u_fir._*", "u_fft._*", "place*"]
-reason = "the window's 64 new registers are new clock sinks on existing leaves; the gates (and placement buffers) of the replaced cones in u_regs, u_estimator, u_power and u_fir, and of the five FFT twiddle registers whose cones are taken from the new netlist, are swept as dead"
+          "u_regs._*", "u_estimator._*", "u_power._*", "u_fir._*", "u_fft._*", "place*",
+          "clkbuf_leaf_2_clk_aon", "clkbuf_leaf_3_clk_aon", "clkbuf_leaf_5_clk_aon", "clkbuf_leaf_23_clk_aon",
+          "clkbuf_leaf_34_clk_estimator_tap", "clkbuf_leaf_35_clk_estimator_tap", "clkbuf_leaf_40_clk_estimator_tap",
+          "clkbuf_leaf_42_clk_estimator_tap", "clkbuf_leaf_48_clk_estimator_tap", "clkbuf_leaf_50_clk_estimator_tap"]
+reason = "the window's 64 new registers are new clock sinks on existing leaves; the gates (and placement buffers) of the replaced cones in u_regs, u_estimator, u_power and u_fir, and of the five FFT twiddle registers whose cones are taken from the new netlist, are swept as dead; the ten leaf drivers named (clkbuf_leaf_*), whose sinks the new registers pushed over 0.215 ns of clock slew at slow, are resized in place from sg13g2_buf_2 to sg13g2_buf_4 by the timing round (flow/eco_timing.tcl, clock leaves), which keeps the clock slew within 150 ps at typical"
 
 # ----------------------------------------------------------------------------
 # Goals of the ECO
