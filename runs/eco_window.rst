@@ -582,7 +582,62 @@ eco-t13b passes the trunk report without it.
 The second timing round (variant base_window3) is not needed: eco-t13b
 (base_window2) is the database that ``make signoff`` signs off.
 
-8. Not Done
+8. Clock Leaves
+===============
+
+The whole sign-off run ``make signoff SIGNOFF_FLAGS=--record`` on eco-t13b
+(run final-13, commit 0f6725e) passed every check that it finished but one:
+rebuilt, design, size, bench, structure, placement, antenna, parasitics,
+electrical, crossings, slack, corners, grid, equiv, coverage, constrained,
+exceptions, sdc, frozen, macros, gatesim, power, mutants, rtl, lvs, routing
+and ir. The clocks check failed: the clock slew at the typical corner
+reached 206.58 ps at u_regs.window_lower[1] against 150 ps, with 48 of 8,340
+clock pins over, in both modes. The probes of section 7 had not run that
+check. The run was stopped during DRC, since the database had to change.
+
+An OpenSTA session on final-13's typical and slow extractions put all 48
+pins on six leaves of the always-on and estimator trees, each driven by an
+sg13g2_buf_2 with eight sinks: leaf 3 of clk_aon took six window registers
+of u_regs, whose sinks lie up to 290 um apart (206.6 ps at typical, 0.341
+ns at slow), and leaves 48, 35, 34 and 40 of clk_estimator_tap and leaf 2
+of clk_aon took the estimator's new registers (152 to 188 ps). The slew at
+slow was 1.28 to 1.66 times that at typical on these pins (median 1.62). The
+same session with the six drivers as sg13g2_buf_4 read 86 to 112 ps at
+typical, and the leaves' sinks were clocked 35 to 90 ps earlier at slow;
+leaf 3 held the latest sinks of clk_smp (2.534 ns), so the skew cannot
+grow. As sg13g2_buf_8 they read 49 to 65 ps.
+
+Repair does not touch clock nets, so the timing round now resizes the
+clock leaves first (flow/eco_timing.tcl, commit 69e0d17): a leaf driver
+whose register sinks see more than 0.215 ns at slow (about 0.133 ns at
+typical) takes the next size up at its place, where the wider cell
+overlaps no other cell of the signed database, and is locked there; the
+new cells that it overlaps move in legalisation. [frozen] lists the
+resized drivers by name with the reason.
+
+The timing round again on eco-f13 (eco-t14, commit 69e0d17) resized ten
+leaf drivers from sg13g2_buf_2 to sg13g2_buf_4 (leaves 2, 3, 5 and 23 of
+clk_aon, 34, 35, 40, 42, 48 and 50 of clk_estimator_tap; 0.217 to 0.356 ns
+at slow on probe-f13's extraction), read -0.32 ns setup before repair and
++0.07 ns after it, added or resized 114 cells (9 signed cells made wider
+took their old size back, none moved), routed 322 nets to 0 violations,
+then again the 81 nets with a non-default rule that the router had
+re-laid, and found no antenna violation. Sign-off on it (run probe-t14):
+
+===========  ==================================================================
+Check        Result
+===========  ==================================================================
+parasitics   pass, 3 of 3
+slack        pass, 39 of 39: setup +0.1129 ns at the slow corner, hold
+             +0.0918 ns
+clocks       pass, 13 of 13: clock slew 127.3 ps at typical, clock skew
+             0.416 ns, port skew 0.139 ns
+electrical   pass, 19 of 19
+frozen       pass, 7 of 7 (cells_added 2,143, cells_removed 569,
+             cells_resized 10, cells_moved 0, nets_rerouted 3,788)
+===========  ==================================================================
+
+9. Not Done
 ===========
 
 A whole sign-off run of release 1.2 (``make signoff SIGNOFF_FLAGS=--record``
