@@ -14,9 +14,12 @@ supplies out on TopMetal1 and leaves TopMetal2 to the chip. Its function,
 registers and port protocols are specified in
 marseille-sbs Block Specification and marseille-sbs Interface. Figures marked
 with a run are measured on that run's routed database. The block is delivered
-from the database of release 1.1, built by the flow of commit 9a10208 as run
-final-6, and the hand-off views are those of that run. Its figures are those
-of final-6 unless another run is named.
+as release 1.2, the ECO database that `make signoff` builds from commit
+69e0d17 and signs off as run final-14, whose hand-off views `make signoff`
+writes to build/handoff12. Sections 1 to 9 give the figures of release 1.1
+(run final-6, commit 9a10208) unless another run is named; section 6.5
+lists those that moved in release 1.2, and every other one is within the
+rounding of those given.
 
 ========
 1. Views
@@ -485,6 +488,59 @@ database has no spare cells, so the ECO places new cells on the base layers
 and routes every signal net again. A change of this kind after tape-out could
 not be made in the metal layers alone.
 
+6.5 Figures That Moved in Release 1.2
+-------------------------------------
+
+The figures below are those of release 1.2 (run final-14 on commit 69e0d17,
+its trunk report and its hand-off views) beside those of release 1.1 (run
+final-6) that sections 3, 4, 7 and 8 give. Pins, outline, supply straps and
+the power grid are unchanged ([frozen] in run final-14).
+
+=================================================  =================  =================
+Figure                                             1.1 (final-6)      1.2 (final-14)
+=================================================  =================  =================
+clk_smp insertion min / max / skew, slow (ns)      2.050 / 2.492      2.060 / 2.497
+                                                   / 0.442            / 0.437
+clk_smp insertion min / max / skew, fast (ns)      0.901 / 1.099      0.906 / 1.103
+                                                   / 0.198            / 0.197
+Always-on mean insertion, slow (ns)                2.321              2.351
+clk_smp mean / early / late arrival, slow (ns)     2.173 / 2.059      2.188 / 2.072
+                                                   / 2.288            / 2.304
+clk_ring mean arrival, slow (ns)                   2.676              2.667
+clk_scan mean arrival, slow (ns)                   2.338              2.349
+ring_out clock-to-output, slow / fast (ns)         4.063 / 1.647      4.056 / 1.644
+ring_in setup, slow / fast (ns)                    -0.587 / -0.355    -0.568 / -0.349
+ring_in hold, slow / fast (ns)                     1.632 / 0.750      1.624 / 0.747
+Power on the workload, typical                     71.98 mW           72.30 mW
+Static drop on the workload                        0.122%             0.122%
+Registers                                          8,276              8,340
+Chain lengths 0 to 7                               1,034 to 1,035     1,034, 1,035,
+                                                                      1,034, 1,043,
+                                                                      1,058, 1,062,
+                                                                      1,039, 1,034
+Scan shift simulation                              2,086 cycles       2,140 cycles
+=================================================  =================  =================
+
+A load of the longest chain now takes 1,062 cycles, 42.5 us at 25 MHz. The
+port timing of the views of release 1.2 (checks/port_timing.txt) is listed
+below in ns; every group keeps positive slack.
+
+==========  ===========  ============  ==========  ===========
+Ports       Setup, slow  Setup, slow   Hold, fast  Hold, fast
+            (view)       (block)       (view)      (block)
+==========  ===========  ============  ==========  ===========
+sample_*    3.086        2.970         0.274       0.202
+spec_*      3.105        2.917         0.423       0.166
+scan_in*    1.916        1.785         0.198       0.135
+scan_out*   2.083        1.875         0.559       0.316
+ring_in_*   24.257       24.358        0.264       0.120
+ring_out_*  22.255       21.732        0.533       0.345
+==========  ===========  ============  ==========  ===========
+
+The power by operating state (section 4) was measured on release 1.1 only;
+release 1.2 adds 2,143 cells (64 of them registers) and removes 569, and
+its workload power is 0.32 mW higher.
+
 ======================
 7. Register Ring Chain
 ======================
@@ -549,9 +605,11 @@ chains in 2,086 cycles with 0 errors.
 9. Open
 =======
 
-The whole run final-6 on release 1.1 gives SIGNOFF PASS with the kit's extra
-DRC decks (0 markers), the drop fed at the TopMetal2 crossings and the power
-goal; release-3 is the release run on the same database. The following items
+The whole run final-14 on release 1.2 gives SIGNOFF PASS with the kit's extra
+DRC decks (0 markers), the drop fed at the TopMetal2 crossings, the power
+goal and the ECO's goals, as final-6 did on release 1.1 (release-3 is the
+release run on that database). release-4 is the
+release run on release 1.2, also SIGNOFF PASS. The following items
 stand open:
 
 * The drop with the chip's TopMetal2 straps at another offset than that of

@@ -637,19 +637,110 @@ frozen       pass, 7 of 7 (cells_added 2,143, cells_removed 569,
              cells_resized 10, cells_moved 0, nets_rerouted 3,788)
 ===========  ==================================================================
 
-9. Not Done
-===========
+9. Whole Sign-Off of Release 1.2
+================================
 
-A whole sign-off run of release 1.2 (``make signoff SIGNOFF_FLAGS=--record``
-on eco-t13b, run final-12) was started at the end of the session and
-stopped with it, after lock, design, size, bench and structure had passed;
-so power, IR drop, DRC, LVS, equivalence on the final database, the record
-and the project's own scripts other than the trunk report (scan shift,
-gated share, four-state simulation) have not been run on release 1.2, and
-no hand-off views of release 1.2 were written. A first try with --record and
---release together ended at once with SIGNOFF ERROR: the record has to be
-written in a run of its own. Sign-off's equivalence, structure and rtl
-checks passed on eco-f10's database (run early-f10: equivalence 8,342 of
-8,342 registers proved; rtl 7 of 7 with 130 of 26,811 points on random
-cycles), a database of the third patch before this section's placement
-and repair, but were not run on eco-t13b. The routing check was run on eco-f9 only (route-f9).
+``make signoff SIGNOFF_FLAGS=--record`` on eco-t14 (run final-14, commit
+69e0d17, 14 parallel checks; nothing was rebuilt) ended in SIGNOFF PASS and
+wrote the 15 figures of sbs_eco to runs/signoff.csv. The tool's lines, with
+its notes left out::
+
+    signoff 1.6d: sbs_eco (block, ihp-sg13g2); logs in build/signoff/sbs_eco
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        17 of 17 items passed, 34 s
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  placement    3 of 3 items passed, 46 s
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  antenna      1 of 1 items passed, 76 s
+    PASS  parasitics   3 of 3 items passed, 111 s
+    PASS  electrical   19 of 19 items passed, 116 s
+    PASS  slack        39 of 39 items passed, 120 s
+    PASS  corners      12 of 12 items passed, 123 s
+    PASS  crossings    7 of 7 items passed, 139 s
+    PASS  grid         7 of 7 items passed, 159 s
+    PASS  equiv        6 of 6 items passed, 201 s
+    PASS  coverage     3 of 3 items passed, 203 s
+    PASS  constrained  19 of 19 items passed, 209 s
+    PASS  clocks       13 of 13 items passed, 210 s
+    PASS  exceptions   3 of 3 items passed, 210 s
+    PASS  sdc          22 of 22 items passed, 210 s
+    PASS  macros       19 of 19 items passed, 246 s
+    PASS  frozen       7 of 7 items passed, 275 s
+    PASS  gatesim      24 of 24 items passed, 430 s
+    PASS  power        4 of 4 items passed, 470 s
+    PASS  mutants      2 of 2 items passed, 482 s
+    PASS  rtl          7 of 7 items passed, 805 s
+    PASS  lvs          13 of 13 items passed, 872 s
+    PASS  ir           2 of 2 items passed, 887 s
+    PASS  routing      6 of 6 items passed, 926 s
+    PASS  drc          3 of 3 items passed, 3197 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        12 of 12 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sbs_eco: 30 passed; not applicable: lock, levels, faults, record
+
+The ECO against release 1.1 (final-6 on base_eco2, commit 9a10208; final-14
+on base_window2, commit 69e0d17):
+
+=================================  ==================  ==================
+Figure                             1.1 (final-6)       1.2 (final-14)
+=================================  ==================  ==================
+cells added, removed, resized      \-                  2,143, 569, 10
+start cells moved                  \-                  0
+nets routed again                  \-                  3,788
+registers                          8,276               8,340
+synthesised cells (logic)          67,854 (59,892)     68,408 (60,465)
+cell area (um2)                    1,144,348           1,162,609
+wire length (um)                   2,691,637           2,774,739
+setup, slow, func (ns)             +0.110              +0.113
+hold, fast (ns)                    +0.085              +0.092
+clock slew at typical (ps)         116.6               127.3
+clk_smp insertion / skew, slow     2.492 / 0.442 ns    2.497 / 0.437 ns
+power on the workload (mW)         71.98               72.30
+clock power (mW)                   18.95               19.06
+static IR drop                     0.122%              0.122% (1.47 mV)
+DRC markers, main and extra decks  0                   0 (862 rules)
+=================================  ==================  ==================
+
+The project's own scripts in the same run: trunk report TRUNK PASS (slow
+2.497 ns insertion and 0.437 ns skew, fast 1.103 and 0.197 ns, enable
+slack at least 4.047 ns setup and 0.608 ns hold); scan shift through all 8
+chains (1,034 to 1,062 cells each, 8,339 in all) with 0 errors in 2,140
+cycles; 94.3% of registers behind a clock gate (7,868 of 8,340); the
+four-state reset simulation of the copy, 14,259 checks with none unknown;
+and the hand-off views of release 1.2 in build/handoff12.
+
+``signoff run signoff/sbs_eco.toml --release`` on the same database (run
+release-4, commit 6d90003, with final-14's figures committed in
+runs/signoff.csv; 10 parallel checks) ended in SIGNOFF PASS with 31 checks
+passed, record 17 of 17 among them, and lock, levels and faults not
+applicable. Its DRC ran the main deck (590 rules, 0 markers) and left the
+kit's extra rules out, as it does above 10,000 cells; final-14 ran them. Its
+slack (+0.1129 ns setup, +0.0918 ns hold), power (72.30 mW) and clock slew
+(127.3 ps) equal final-14's.
+
+Not checked by these runs: the lock (the ECO's configuration runs from the
+copy in build/eco/src, which has no locked folder beside it; `signoff lock`
+in the project passed, and the copy carries the same locked files); density
+(the block has no metal fill); the inside of the kit's SRAMs (black boxes in
+DRC and LVS); glitch power (activity from a run without cell delays); the
+scan outputs and scan modes in equiv and rtl (compared with scan_en and
+test_mode at 0; scan shift is the project's own script); 130 of 26,811
+points of rtl, which rest on 20,000 random cycles (the FFT twiddle
+registers whose cones the patch took from the new netlist; equiv proves
+every register against that netlist); and u_ring.rdata_q, listed with a
+reason in crossings.
+
+10. Not Done
+============
+
+The leaf choice for new registers still takes leaves whose sinks lie far
+from them (leaf 3 of clk_aon spans 290 um); the timing round sizes their
+drivers up instead. A choice that keeps the new registers inside a leaf's
+cluster, or a new leaf buffer for them, was not tried. The routers re-lay
+81 clock nets with a non-default rule in each round, which are routed
+again whole. Power by operating state and by group was not measured on
+release 1.2.

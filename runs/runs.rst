@@ -70,6 +70,10 @@ early-f10   9e669f0       sign-off, part      \-      \-      \-      \-        
 eco-f13     8c944bf       ECO, GDS            +0.114  0       +0.048  \-        0    \-          eco_window.rst
 eco-t13     8c944bf       ECO, fill (DPL)     \-      \-      \-      \-        0    \-          eco_window.rst
 eco-t13b    db9fdb6       ECO, GDS            +0.113  0       +0.099  \-        0    \-          eco_window.rst
+final-13    0f6725e       whole, --record     \-      \-      \-      \-        0    \-          eco_window.rst
+eco-t14     69e0d17       ECO, GDS            +0.113  0       +0.092  \-        0    \-          eco_window.rst
+final-14    69e0d17       whole, --record     +0.113  0       +0.092  \-        0    1,162,609   eco_window.rst
+release-4   6d90003       whole, --release    +0.113  0       +0.092  \-        0    1,162,609   eco_window.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
@@ -154,3 +158,10 @@ figures of sign-off's probe on it (probe-f13); eco-t13 its timing round,
 which stopped in fill, and eco-t13b the timing round again with the fill
 fix (probe-t13). eco-f11, eco-f12 and eco-f14 were stopped or failed before
 giving a figure (runs/eco_window.rst, section 7).
+
+final-13 is ``make signoff SIGNOFF_FLAGS=--record`` on eco-t13b; it failed
+the clocks check (clock slew 206.6 ps at typical) and was stopped during
+DRC. eco-t14 is the timing round on eco-f13 with the clock leaves resized,
+with the figures of sign-off's probe on it (probe-t14), final-14 the whole
+sign-off run with --record on it (SIGNOFF PASS) and release-4 the release
+run on the same database (runs/eco_window.rst, sections 8 and 9).

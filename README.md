@@ -18,71 +18,70 @@ blue, reorder and pair light green, combiner dark green, cross-spectrum
 orange, estimator red, control grey. The coefficient table lies flush north
 over u_fir, and the FFT stage-1 delay flush west below it.
 
-**Release 1.1 is signed off.** Its leaf clock trees are sized to their
-loads, and decoupling cells are placed ahead of the last detailed routing.
-The whole run `make signoff SIGNOFF_FLAGS=--record` on commit 9a10208
-(run final-6), built from the tree stage on release 1.0's placement, ended
-in SIGNOFF PASS
-with 30 checks passed, the kit's extra DRC decks and the new
-power goal among them, and the project's own scripts and the hand-off views
-passed with it. `signoff run signoff/sbs.toml --release` on the same database
-(run release-3, with the figures of final-6 in runs/signoff.csv) ended in
-SIGNOFF PASS with 31 checks passed (rebuilt and record among them) and none
-open. Power on the workload fell from 93.2 mW to
-71.98 mW against the goal of 78.0 mW. Release 1.0 stays buildable from commit
-3d3e121 (section Release 1.0).
+**Release 1.2 is signed off.** It adds a delay window to the tracking loop
+(DELAY_WINDOW at 0x000C and STATUS bit 6) as a functional ECO on release
+1.1's routed database (section Release 1.2). The whole run `make signoff
+SIGNOFF_FLAGS=--record` on commit 69e0d17 (run final-14, the ECO's database
+eco-t14) ended in SIGNOFF PASS with 30 checks passed, the kit's extra DRC
+decks, the power goal and the ECO's goals among them, and the project's own
+scripts (trunk report, scan shift through all 8 chains, gated share,
+four-state simulation) and the hand-off views passed with it. `signoff run
+signoff/sbs_eco.toml --release` on the same database (run release-4, from
+the patched copy in build/eco/src, with final-14's figures in
+runs/signoff.csv) ended in SIGNOFF PASS with 31 checks passed, rebuilt and
+record among them; lock, levels and faults were not applicable (the copy has
+no locked folder beside it, so its runs compare no lock; `signoff lock` in
+the project passes). It leaves the kit's extra DRC decks out at this size
+(590 rules, 0 markers), which final-14 ran. Power on the workload is 72.30
+mW against the goal of 78.0 mW (release 1.1: 71.98 mW).
 
-**Release 1.2 is not signed off.** It adds a delay window to the tracking
-loop (DELAY_WINDOW at 0x000C and STATUS bit 6) as a functional ECO on release
-1.1's routed database. Its patches, its copy of the project, the ECO scripts
-and its sign-off configuration are in place; the copy's design, bench,
-mutants and coverage pass. On the timing round's database (eco-t13b, commit
-db9fdb6) sign-off's parasitics, slack (setup +0.113 ns, hold +0.099 ns),
-electrical, frozen and goal checks pass (run probe-t13), and the trunk
-report passes (clk_smp skew 0.474 ns, insertion 2.534 ns). No whole
-sign-off run of release 1.2 has finished, so power, IR drop, DRC, LVS and
-the scan, gated-share and four-state scripts are not run on it (section
-Release 1.2). The block is delivered as release 1.1.
+Release 1.1 stays signed off (final-6 and release-3 on commit 9a10208,
+section Release 1.1); `make signoff-1.1` runs its sign-off on the current
+tree. Release 1.0 stays buildable from commit 3d3e121 (section Release 1.0).
 
 ## Targets and results
 
-Each figure names the run that made it; runs/ holds the records. final-6 is
-the whole sign-off run with `--record` on the final database of commit
-9a10208 (every check, the extra DRC decks too), and release-3 the run with
-`--release` on the same database.
+Each figure names the run that made it; runs/ holds the records. final-14 is
+the whole sign-off run with `--record` on release 1.2's final database
+(variant base_window2, eco-t14) of commit 69e0d17, with every check and the
+extra DRC decks, and release-4 the run with `--release` on the same
+database. The last column gives release 1.1's figure (final-6, commit
+9a10208).
 
-| Target | Limit | Measured | Run | Commit |
+| Target | Limit | Release 1.2 | Run | Release 1.1 |
 |---|---|---|---|---|
-| Samples and bins per cycle (sustained workload) | 1.0 | 1.0 and 1.0 | final-6, bench | 9a10208 |
-| Testbench runs passing | 12 of 12 | 12 of 12 | final-6, bench | 9a10208 |
-| Mutants caught, all modules and control | 85% and 70% | 90.0% and 90.0% | final-6, mutants | 9a10208 |
-| Line and branch coverage | 90% | 98.8% and 98.4% | final-6, coverage | 9a10208 |
-| Synthesised cells (logic, without ABC buffers) | 1.5 x plan | 59,892 logic, 67,854 synthesised; size passes | final-6, size | 9a10208 |
-| Outline | 2,097.90 x 1,398.60 um | 2,097.90 x 1,398.60 um (goals pass) | final-6, goals | 9a10208 |
-| Power on the workload, typical | 78.0 mW | 71.98 mW (clock 18.95 mW) | final-6, power and goals | 9a10208 |
-| Setup WNS, slow, func | 0 | +0.110 ns | final-6, slack | 9a10208 |
-| Hold WNS, fast, func and shift | 0 | +0.085 ns | final-6, slack | 9a10208 |
-| Clock slew at typical, port skew | 150 ps, 1.2 ns | 116.6 ps, 0.136 ns; clocks passes | final-6, clocks | 9a10208 |
-| clk_smp insertion and skew, slow | 2.7 / 0.5 ns | 2.492 / 0.442 ns | final-6, make signoff trunk report | 9a10208 |
-| clk_smp insertion and skew, fast | 2.7 / 0.5 ns | 1.099 / 0.198 ns | final-6, make signoff trunk report | 9a10208 |
-| Regional enable slack, slow and fast | positive | 4.064 ns setup, 0.570 ns hold at least | final-6, make signoff trunk report | 9a10208 |
-| Static IR drop, fed at the chip's TopMetal2 crossings | 3% | 0.122% (1.47 mV) | final-6, ir | 9a10208 |
-| RTL match, equivalence, gate-level simulation | pass | 7 of 7, pass, 24 of 24 | final-6 | 9a10208 |
-| Routing | no open, Metal5 at most | 0 router violations, 2,691,637 um, none on TopMetal1 | final-6, routing | 9a10208 |
-| LVS | clean | 13 of 13 | final-6, lvs | 9a10208 |
-| DRC, main and extra decks | 0 markers | 0 (862 rules, 2,568 s) | final-6, drc | 9a10208 |
-| Slew, capacitance and fanout | Liberty limits, fanout 8 | all pins within; electrical passes | final-6, electrical | 9a10208 |
-| Registers behind clock gates | 85% | 94.6% (7,825 of 8,276) | final-6, make gated-share | 9a10208 |
-| Scan shift through all 8 chains | pass | pass, 0 errors, 2,086 cycles | final-6, make scan-sim | 9a10208 |
-| Four-state reset simulation | pass | pass | final-6, make xcheck | 9a10208 |
-| Utilisation at the start of placement | 54% | 53.91% (floorplan check) | rebuild-1 placement | 081099b |
+| Samples and bins per cycle (sustained workload) | 1.0 | 1.0 and 1.0 | final-14, bench | 1.0 and 1.0 |
+| Testbench runs passing | 12 of 12 | 12 of 12 (bench 17 of 17 items) | final-14, bench | 12 of 12 |
+| Mutants caught, all modules and control | 85% and 70% | 90.0% and 90.0% | final-14, mutants | 90.0% and 90.0% |
+| Line and branch coverage | 90% | 99.3% and 98.9% | final-14, coverage | 98.8% and 98.4% |
+| Synthesised cells (logic, without ABC buffers) | 1.5 x plan | 60,465 logic, 68,408 synthesised; size passes | final-14, size | 59,892 and 67,854 |
+| Outline | 2,097.90 x 1,398.60 um | 2,097.90 x 1,398.60 um (goals pass) | final-14, goals | the same |
+| Power on the workload, typical | 78.0 mW | 72.30 mW (clock 19.06 mW) | final-14, power and goals | 71.98 mW |
+| Setup WNS, slow, func | 0 | +0.113 ns | final-14, slack | +0.110 ns |
+| Hold WNS, fast, func and shift | 0 | +0.092 ns | final-14, slack | +0.085 ns |
+| Clock slew at typical, port skew | 150 ps, 1.2 ns | 127.3 ps, 0.139 ns; clocks passes | final-14, clocks | 116.6 ps, 0.136 ns |
+| clk_smp insertion and skew, slow | 2.7 / 0.5 ns | 2.497 / 0.437 ns | final-14, make signoff trunk report | 2.492 / 0.442 ns |
+| clk_smp insertion and skew, fast | 2.7 / 0.5 ns | 1.103 / 0.197 ns | final-14, make signoff trunk report | 1.099 / 0.198 ns |
+| Regional enable slack, slow and fast | positive | 4.047 ns setup, 0.608 ns hold at least | final-14, make signoff trunk report | 4.064 / 0.570 ns |
+| Static IR drop, fed at the chip's TopMetal2 crossings | 3% | 0.122% (1.47 mV) | final-14, ir | 0.122% |
+| RTL match, equivalence, gate-level simulation | pass | 7 of 7, 6 of 6, 24 of 24 | final-14 | 7 of 7, pass, 24 of 24 |
+| Routing | no open, Metal5 at most | 0 router violations, 2,774,739 um, none on TopMetal1 | final-14, routing | 0, 2,691,637 um |
+| LVS | clean | 13 of 13 (236,567 instances, 77,502 nets) | final-14, lvs | 13 of 13 |
+| DRC, main and extra decks | 0 markers | 0 (862 rules, 3,197 s) | final-14, drc | 0 |
+| Slew, capacitance and fanout | Liberty limits, fanout 8 | all pins within; electrical passes | final-14, electrical | the same |
+| ECO goals: cells added, nets routed again, start cells moved | 3,500, 8,500, 0 | 2,143, 3,788, 0 | final-14, goals and frozen | \- |
+| [frozen] against release 1.1 (ports, pins, pin order, outline, placement, clock tree) | pass | 7 of 7 (569 cells removed, 10 resized, listed) | final-14, frozen | \- |
+| Registers behind clock gates | 85% | 94.3% (7,868 of 8,340) | final-14, make gated-share | 94.6% |
+| Scan shift through all 8 chains | pass | pass, 0 errors, 2,140 cycles | final-14, make scan-sim | pass, 2,086 cycles |
+| Four-state reset simulation | pass | pass, 14,259 checks, 0 unknown | final-14, make xcheck | pass |
+| Utilisation at the start of placement | 54% | 53.91% (release 1.1's placement; the ECO places only its own cells) | rebuild-1 placement, commit 081099b | 53.91% |
 
-The worst paths of final-6 are these (the slack check's reports):
+The worst paths of final-14 are these (the slack check's reports):
 
 | Check | Corner | Slack | From | To |
 |---|---|---|---|---|
-| setup, func | slow | +0.110 ns | u_xspec.bank_done | u_estimator.x[23] |
-| hold, func and shift | fast | +0.085 ns | u_combiner.spec_re[10] | u_fft.delay2_im[464] (scan input) |
+| setup, func | slow | +0.113 ns | u_xspec.bank_done | u_estimator.x[23] |
+| hold, func and shift | fast | +0.092 ns | spec_re[14] | u_ingress.q_line[7][0] (scan input) |
 
 ## Power
 
@@ -116,14 +115,20 @@ state, from sign-off's power check on other windows of the testbench
 | Workload (locked goal; mostly HOLD) | final-5, final-6 | 93.19 | 71.98 |
 | STANDBY | state-1.0, state-1.1 standby | 5.33 | 3.99 |
 
-The chip's budget should carry RUN with the loop closed, 121.7 mW for each
-instance at typical. The static drop at that power is 0.194% (state-1.1
+Release 1.2 draws 72.30 mW on the same workload (final-14: clock 19.06 mW,
+registers 39.89 mW, SRAMs 10.44 mW, logic 2.90 mW); its power by group and
+by state was not measured. The chip's budget should carry RUN with the loop
+closed, 121.7 mW for each instance at typical (release 1.1). The static drop at that power is 0.194% (state-1.1
 loop).
 
 ## Status
 
 Closed:
 
+* Release 1.2, the delay window, as a functional ECO on release 1.1's
+  routed database: SIGNOFF PASS on signoff/sbs_eco.toml with every check
+  and every own script (final-14, commit 69e0d17), with release 1.1 as the
+  [frozen] start and the ECO's goals met (section Release 1.2).
 * Specification, interface, integration notes and design review (doc/).
 * Bit-exact Python model of the data path and loop, with its tests (model/).
 * Full-size RTL of every unit and all seven macros behind wrappers (rtl/).
@@ -158,7 +163,8 @@ Closed:
 Open and known weaknesses:
 
 * The release run leaves the kit's extra DRC decks out above 10,000 cells;
-  they ran in the whole run final-6 on the same database (0 markers). The
+  they ran in the whole runs final-6 and final-14 on the same databases (0
+  markers). The
   density rules did not run: the block has no metal fill, which is left to
   the chip.
 * The static drop assumes the chip's TopMetal2 straps at the offset given in
@@ -214,16 +220,30 @@ signed off with `ECO_FINAL_VARIANT=base_window3`.
 ![ECO cells of release 1.2](doc/images/eco_window.png)
 
 The picture (flow/picture.py with `-rd mark='^(eco_|u_regs\.window_|u_estimator\.(lower_q|upper_q|window_))'`
-on base_window2's DEF) shows the timing round's database (eco-t13b, commit
-db9fdb6) by unit as above, with the ECO's new cells marked in magenta: the
+on base_window2's DEF) shows release 1.2's final database (eco-t14, commit
+69e0d17) by unit as above, with the ECO's new cells marked in magenta: the
 window logic beside u_regs and u_estimator in the middle of the north half,
 and the five FFT twiddle cones in the west.
 
-Release 1.2 is not signed off; the block is delivered as release 1.1, whose
-figures the targets table above gives. The machine that held the work
-folders was replaced, so every database was built again from the committed
-files; sign-off's slack check on the rebuilt release 1.1 database (run
-check11) read +0.10993 ns setup and +0.084518 ns hold, as final-6 did.
+Release 1.2 is signed off: final-14 (`make signoff SIGNOFF_FLAGS=--record`
+on eco-t14) ended in SIGNOFF PASS with 30 checks passed and every own script
+passing, and its figures are in the targets table above and in
+runs/signoff.csv (name sbs_eco). `signoff run signoff/sbs_eco.toml
+--release` on the same database (run release-4, from the patched copy in
+build/eco/src, with final-14's figures in runs/signoff.csv) ended in SIGNOFF
+PASS with 31 checks passed, rebuilt and record among them; lock, levels and
+faults were not applicable (the copy has no locked folder beside it, so its
+runs compare no lock; `signoff lock` in the project passes). It leaves the
+kit's extra DRC decks out at this size (590 rules, 0 markers), which
+final-14 ran. The run before it on eco-t13b (final-13) failed one check,
+clocks: the patch's registers had joined six clock leaves far from their
+other sinks, and the clock slew at typical reached 206.6 ps against 150 ps.
+The timing round now resizes such leaf drivers in place before repair (ten
+of them, sg13g2_buf_2 to sg13g2_buf_4; runs/eco_window.rst section 8), and
+[frozen] lists them. The machine that held the work folders was replaced
+during the work, so every database was built again from the committed files;
+sign-off's slack check on the rebuilt release 1.1 database (run check11)
+read +0.10993 ns setup and +0.084518 ns hold, as final-6 did.
 
 The third patch (commit 649fd7f) compares the window bounds beside the
 subtraction through 11-bit sums: S_CORRECT registers the low ten bits of
@@ -259,6 +279,11 @@ Measured (runs/eco_window.rst, sections 5 and 6):
 | Slack, electrical, frozen on the timing round | setup +0.113 ns, hold +0.099 ns (39 of 39); 19 of 19; 7 of 7 | probe-t13 on eco-t13b |
 | Goals on the timing round | cells_added 2,143 (at most 3,500), nets_rerouted 3,776 (at most 8,500), cells_moved 0: pass | probe-t13 on eco-t13b |
 | clk_smp insertion and skew, slow and fast (trunk report) | 2.534 / 0.474 ns, 1.103 / 0.197 ns, enables positive: TRUNK PASS | make trunk-report on eco-t13b |
+| Whole sign-off on eco-t13b | 29 checks pass; clocks fails (clock slew 206.6 ps at typical, 48 pins over 150 ps); stopped in DRC | final-13, commit 0f6725e |
+| Timing round with clock leaves resized | 10 leaf drivers sg13g2_buf_2 to sg13g2_buf_4, 114 cells added or resized, 322 nets routed again, 0 router violations | eco-t14, commit 69e0d17 |
+| Whole sign-off on eco-t14, --record | SIGNOFF PASS, 30 checks; clock slew 127.3 ps; setup +0.113 ns, hold +0.092 ns; power 72.30 mW; cells_added 2,143, nets_rerouted 3,788, cells_moved 0 | final-14, commit 69e0d17 |
+| Own scripts on eco-t14 | TRUNK PASS (2.497 / 0.437 ns slow), scan shift pass, gated share 94.3%, four-state pass, hand-off views pass | final-14 |
+| Release run on eco-t14 | SIGNOFF PASS, 31 checks (record 17 of 17 within 2% of final-14), extra DRC decks left out at this size | release-4, commit 6d90003 |
 
 The functional round now places the new cells with the global placer, with
 every start cell fixed and every decoupling cell laid again afterwards, and
@@ -268,12 +293,14 @@ to slack met (probe-f13), and the skew from 0.522 to 0.474 ns.
 
 Open for release 1.2:
 
-* No whole sign-off run of eco-t13b has finished: a run with --record
-  (final-12) was stopped at the end of the session, after its design,
-  size, bench and structure checks had passed. Power, IR drop, DRC (extra decks
-  too), LVS, routing, equivalence and rtl on eco-t13b, the record and the
-  release run are still to be run, as are scan shift, gated share, the
-  four-state simulation and the hand-off views of release 1.2.
+* The new registers take leaves whose sinks lie far from them (the
+  always-on leaf 3 spans 290 um), which the timing round now answers by
+  sizing the leaf drivers up; a leaf choice that keeps the new registers
+  within a leaf's cluster, or a new leaf buffer for them, was not tried.
+* The routers still re-lay 81 clock nets with a non-default rule in each
+  round, which are then routed again whole.
+* The power by operating state (runs/power_states.rst) and the power by
+  group were measured on release 1.1 only.
 * The release 1.1 base has no spare cells, so this ECO places cells on every
   layer. A change after tape-out could not be made in metal alone.
 
