@@ -261,6 +261,34 @@ def scenario_loop(taps, rng):
     }
 
 
+def windowed_loop(rng, frames, lower, upper):
+    length = LEAD_IN + frames * model.FRAME + TAIL
+    i_part, q_part = sideband_noise(rng, length, 40, 1, lag=2.5, band=(0.02, 0.25))
+    return {
+        "slots": stream(i_part, q_part, frames),
+        "frames": frames,
+        "registers": {"closed": 1, "int_frames": 8, "wait_frames": 0,
+                      "loop_shift": 0, "threshold": 16,
+                      "delay_window": model.window_word(lower, upper)},
+        "notes": ["DELAY_WINDOW is written with the other loop registers, before the loop closes",
+                  "loop loads move by whole frames if the RTL latencies differ from the model's"],
+    }
+
+
+def scenario_window(taps, rng):
+    case = windowed_loop(rng, 64, 400, 600)
+    case["description"] = ("closed loop from the reset delay inside DELAY_WINDOW 400 to 600, "
+                           "Q lagging by 2.5 samples (ideal delay 352)")
+    return case
+
+
+def scenario_window_empty(taps, rng):
+    case = windowed_loop(rng, 32, 600, 400)
+    case["description"] = ("closed loop with the DELAY_WINDOW lower bound above the upper, "
+                           "Q lagging by 2.5 samples, no load")
+    return case
+
+
 def scenario_balanced(taps, rng):
     frames = 24
     length = LEAD_IN + frames * model.FRAME + TAIL
@@ -276,14 +304,16 @@ def scenario_balanced(taps, rng):
 
 
 SCENARIOS = {
-    "workload":   scenario_workload,
-    "delays":     scenario_delays,
-    "holes":      scenario_holes,
-    "resync":     scenario_resync,
-    "saturation": scenario_saturation,
-    "gains":      scenario_gains,
-    "loop":       scenario_loop,
-    "balanced":   scenario_balanced,
+    "workload":     scenario_workload,
+    "delays":       scenario_delays,
+    "holes":        scenario_holes,
+    "resync":       scenario_resync,
+    "saturation":   scenario_saturation,
+    "gains":        scenario_gains,
+    "loop":         scenario_loop,
+    "balanced":     scenario_balanced,
+    "window":       scenario_window,
+    "window_empty": scenario_window_empty,
 }
 
 
@@ -338,6 +368,7 @@ def write_case(name, taps, seed, directory, latency=None):
     regs.update(case["registers"])
     syncs = [int(m) for m in np.nonzero(case["slots"][:, 3] & case["slots"][:, 2])[0]]
     in_run = [f for f in result.frames if f["index"] < case["frames"]]
+    windowed = regs["delay_window"] != model.REGISTER_RESET["delay_window"]
     meta = [
         ("scenario", case["description"]),
         ("taps", taps),
@@ -352,6 +383,11 @@ def write_case(name, taps, seed, directory, latency=None):
         ("int_frames", regs["int_frames"]),
         ("wait_frames", regs["wait_frames"]),
         ("threshold", "0x%08x" % regs["threshold"]),
+    ]
+    if windowed:
+        meta.append(("delay_window", "0x%08x (lower %d, upper %d)" % (
+            (regs["delay_window"],) + model.window_bounds(regs["delay_window"]))))
+    meta += [
         ("before_stream", "tables, DELAY and loop registers written, MODE = RUN, "
                           "then at least 300 idle cycles before line 0"),
         ("good_frames", " ".join(str(f["index"]) for f in in_run if not f["bad"])),
@@ -373,14 +409,23 @@ def write_case(name, taps, seed, directory, latency=None):
         meta.append(("load_%d" % number, entry))
     for number, fit in enumerate(result.fits):
         entry = "weight %d, " % fit["weight"]
-        entry += "low weight" if fit["low_weight"] else "mean %d, new delay %d" % (
-            fit["mean"], fit["new_delay"])
+        if fit["low_weight"]:
+            entry += "low weight"
+        elif windowed:
+            entry += "mean %d, target %d, new delay %s, limited %d" % (
+                fit["mean"], fit["target"],
+                "none" if fit["new_delay"] is None else fit["new_delay"], fit["limited"])
+        else:
+            entry += "mean %d, new delay %d" % (fit["mean"], fit["new_delay"])
         meta.append(("fit_%d" % number, entry))
     if regs["closed"]:
         meta.append(("latency", ", ".join("%s %d" % kv for kv in latency.items())))
         meta.append(("admitted_frames", " ".join(
             str(f["index"]) for f in result.frames if f["admitted"])))
     meta.append(("xspec_saturated", int(result.xspec_saturated)))
+    if windowed:
+        meta.append(("window_flag", int(result.window_flag)))
+        meta.append(("loop_mean", result.loop_mean))
     for note in case.get("notes", []):
         meta.append(("note", note))
 
@@ -409,7 +454,7 @@ def main():
     for name in args.names:
         seed = args.seed + list(SCENARIOS).index(name)
         case, result = write_case(name, args.taps, seed, args.out, latency)
-        print("%-11s %5d stim lines %5d expect lines  loads %s" % (
+        print("%-12s %5d stim lines %5d expect lines  loads %s" % (
             name, len(case["slots"]), len(result.bins),
             [(load["frame"], load["delay"]) for load in result.loads] or "none"))
 

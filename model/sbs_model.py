@@ -23,6 +23,7 @@ REGISTER_RESET = {
     "int_frames":  1,
     "wait_frames": 0,
     "threshold":   0x00001000,
+    "delay_window": 0x03FF0000,
 }
 
 # RTL latencies that only move a loop load by whole frames. Cycles are counted
@@ -70,6 +71,14 @@ def bit_reverse(value, bits=8):
 
 
 BIT_REVERSE = np.array([bit_reverse(p) for p in range(FRAME)])
+
+
+def window_bounds(word):
+    return word & DELAY_MAX, (word >> 16) & DELAY_MAX
+
+
+def window_word(lower, upper):
+    return ((upper & DELAY_MAX) << 16) | (lower & DELAY_MAX)
 
 
 def check_width(re, im, width, where):
@@ -377,7 +386,8 @@ def cordic_vector(re, im):
 
 
 def estimate(bank, delay, threshold=REGISTER_RESET["threshold"],
-             loop_shift=REGISTER_RESET["loop_shift"]):
+             loop_shift=REGISTER_RESET["loop_shift"],
+             window=REGISTER_RESET["delay_window"]):
     phase = []
     magnitude = []
     for k in range(BINS):
@@ -400,9 +410,11 @@ def estimate(bank, delay, threshold=REGISTER_RESET["threshold"],
         "phase": phase,
         "magnitude": magnitude,
         "delay_before": delay,
+        "window": window_bounds(window),
     }
     if weight_sum < (threshold & 0xFFFFFFFF):
-        result.update(low_weight=True, mean=None, correction=0, new_delay=None)
+        result.update(low_weight=True, mean=None, correction=0, target=None,
+                      new_delay=None, limited=False, empty_window=False)
         return result
 
     # signed division truncating toward zero
@@ -410,8 +422,15 @@ def estimate(bank, delay, threshold=REGISTER_RESET["threshold"],
     if weighted_error < 0:
         mean = -mean
     correction = mean >> (3 + loop_shift)
-    result.update(low_weight=False, mean=mean, correction=correction,
-                  new_delay=min(max(delay - correction, 0), DELAY_MAX))
+    target = delay - correction
+
+    # delay window
+    lower, upper = result["window"]
+    empty = lower > upper
+    new_delay = None if empty else min(max(target, lower), upper)
+    result.update(low_weight=False, mean=mean, correction=correction, target=target,
+                  new_delay=new_delay, limited=target < lower or target > upper,
+                  empty_window=empty)
     return result
 
 
@@ -426,6 +445,9 @@ class Result:
         self.frames = []
         self.fits = []
         self.xspec_saturated = False
+        self.window_flag = False
+        self.low_weight = False
+        self.loop_mean = 0
 
     @property
     def bad_frames(self):
@@ -445,14 +467,16 @@ def frame_spectrum(xi, xq, gains):
 
 
 def run(slots, taps=8, coef_table=None, gain_table=None, registers=None,
-        delay_writes=(), latency=None, accept_from=0, flush_frames=2):
+        delay_writes=(), window_writes=(), latency=None, accept_from=0, flush_frames=2):
     """Simulate the data path and the loop over an input slot stream.
 
     slots: (N, 4) integers per slot (sample_i, sample_q, sample_valid,
     sample_sync) after the port register. registers: overrides of
     REGISTER_RESET; "delay" is the delay in effect when the stream starts.
     delay_writes: (frame, delay) pairs of an open loop, each applied at the
-    start of that frame. latency: overrides of LATENCY (closed loop only).
+    start of that frame. window_writes: (frame, word) pairs of DELAY_WINDOW
+    writes, each made at the FIR start of that frame. latency: overrides of
+    LATENCY (closed loop only).
     Returns a Result whose bins are (frame, sideband, bin, re, im) tuples.
     """
     regs = dict(REGISTER_RESET)
@@ -477,6 +501,14 @@ def run(slots, taps=8, coef_table=None, gain_table=None, registers=None,
     front = FrontEnd(sample_i, sample_q, valid, taps, coef_table, regs["delay"])
     int_frames = regs["int_frames"] or 1024
 
+    # DELAY_WINDOW as (FIR time of the write, word)
+    window_log = [(-1, regs["delay_window"])]
+    for index, word in sorted(window_writes):
+        window_log.append((frames[index]["start"] + front.offset, word))
+
+    def window_at(time):
+        return [word for written, word in window_log if written < time][-1]
+
     result = Result()
     loop = {
         "state":     "INTEGRATE" if closed else "OPEN",
@@ -488,6 +520,7 @@ def run(slots, taps=8, coef_table=None, gain_table=None, registers=None,
         "pending":   None,
         "ready":     None,
         "sums":      None,
+        "fit_start": None,
     }
     events = []
     sequence = [0]
@@ -525,13 +558,20 @@ def run(slots, taps=8, coef_table=None, gain_table=None, registers=None,
         elif kind == "written":
             loop["state"] = "FIT"
             begin = fit_start_after(time)
+            loop["fit_start"] = begin
             schedule(begin + lat["fit"], "fitted", payload)
         elif kind == "fitted":
-            fit = estimate(loop["sums"], loop["delay"], regs["threshold"], regs["loop_shift"])
+            fit = estimate(loop["sums"], loop["delay"], regs["threshold"], regs["loop_shift"],
+                           window_at(loop["fit_start"]))
+            fit["start"] = loop["fit_start"]
             fit["time"] = time
             fit["bank"] = loop["bank"]
             result.fits.append(fit)
-            if fit["low_weight"]:
+            result.window_flag |= fit["limited"]
+            result.low_weight = fit["low_weight"]
+            if not fit["low_weight"]:
+                result.loop_mean = fit["mean"]
+            if fit["new_delay"] is None:
                 enter_wait()
             else:
                 loop["state"] = "LOAD"

@@ -266,5 +266,209 @@ class LoopTest(unittest.TestCase):
         self.assertLess(fit["mean"], 1.2 * 512 * lag)
 
 
+
+# ----------------------------------------------------------------------------
+# Delay window
+# ----------------------------------------------------------------------------
+
+def slope_bank(lag):
+    k = np.arange(model.BINS)
+    angle = 2 * math.pi * k * lag / model.FRAME
+    return (np.round(2 ** 20 * np.cos(angle)).astype(np.int64),
+            np.round(2 ** 20 * np.sin(angle)).astype(np.int64))
+
+
+def window_run(slots, lower=0, upper=1023, delay=512, threshold=16, wait_frames=0,
+               window_writes=()):
+    registers = {"closed": 1, "int_frames": 8, "wait_frames": wait_frames,
+                 "threshold": threshold, "loop_shift": 0, "delay": delay,
+                 "delay_window": model.window_word(lower, upper)}
+    return model.run(slots, registers=registers, window_writes=window_writes)
+
+
+def first_frame_after(result, time):
+    return min(f["index"] for f in result.frames if f["fir_start"] > time)
+
+
+def last_frame_before(result, time):
+    return max(f["index"] for f in result.frames if f["fir_start"] < time)
+
+
+class WindowTest(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        frames = 64
+        length = vectors.LEAD_IN + frames * model.FRAME + vectors.TAIL
+        rng = np.random.default_rng(51)
+        sample_i, sample_q = vectors.sideband_noise(rng, length, 40, 1, lag=2.5,
+                                                    band=(0.02, 0.25))
+        cls.slots = vectors.stream(sample_i, sample_q, frames)
+        cls.reference = window_run(cls.slots)
+
+    def test_bounds_are_inclusive(self):
+        bank = slope_bank(1.0)
+        base = model.estimate(bank, 512)
+        target = base["target"]
+        self.assertEqual((target, base["new_delay"], base["limited"]), (449, 449, False))
+
+        # (lower, upper): new delay, limited
+        cases = {
+            (target, 1023):           (target, False),
+            (target + 1, 1023):       (target + 1, True),
+            (0, target):              (target, False),
+            (0, target - 1):          (target - 1, True),
+            (target, target):         (target, False),
+            (target + 1, target + 1): (target + 1, True),
+            (target - 1, target - 1): (target - 1, True),
+            (400, 600):               (target, False),
+            (600, 700):               (600, True),
+            (100, 300):               (300, True),
+        }
+        for (lower, upper), expected in cases.items():
+            fit = model.estimate(bank, 512, window=model.window_word(lower, upper))
+            self.assertEqual((fit["new_delay"], fit["limited"]), expected, (lower, upper))
+            self.assertEqual((fit["mean"], fit["target"]), (base["mean"], target))
+            self.assertFalse(fit["empty_window"])
+
+    def test_lower_above_upper_loads_nothing(self):
+        bank = slope_bank(1.0)
+        base = model.estimate(bank, 512)
+        for lower, upper in ((450, 449), (600, 400), (1023, 0)):
+            fit = model.estimate(bank, 512, window=model.window_word(lower, upper))
+            self.assertIsNone(fit["new_delay"])
+            self.assertTrue(fit["limited"] and fit["empty_window"])
+            self.assertFalse(fit["low_weight"])
+            self.assertEqual(fit["mean"], base["mean"])
+
+        # the loop then goes on to WAIT exactly as after a low-weight fit
+        empty = window_run(self.slots, 600, 400, wait_frames=3)
+        weak = window_run(self.slots, wait_frames=3, threshold=1 << 20)
+        self.assertGreaterEqual(len(empty.fits), 2)
+        self.assertTrue(all(f["limited"] and f["new_delay"] is None for f in empty.fits))
+        self.assertTrue(all(f["low_weight"] for f in weak.fits))
+        self.assertEqual((empty.loads, empty.delay), ([], 512))
+        self.assertTrue(empty.window_flag)
+        self.assertFalse(empty.low_weight)
+        self.assertEqual(empty.loop_mean, empty.fits[-1]["mean"])
+        self.assertNotEqual(empty.loop_mean, 0)
+        self.assertEqual([f["time"] for f in empty.fits], [f["time"] for f in weak.fits])
+        self.assertEqual([f["index"] for f in empty.frames if f["admitted"]],
+                         [f["index"] for f in weak.frames if f["admitted"]])
+
+    def test_low_weight_fit_ignores_window(self):
+        bank = slope_bank(1.0)
+        for lower, upper in ((600, 700), (600, 400)):
+            fit = model.estimate(bank, 512, threshold=1 << 30,
+                                 window=model.window_word(lower, upper))
+            self.assertTrue(fit["low_weight"])
+            self.assertIsNone(fit["target"])
+            self.assertFalse(fit["limited"])
+
+            result = window_run(self.slots, lower, upper, threshold=1 << 20)
+            self.assertTrue(result.fits and all(f["low_weight"] for f in result.fits))
+            self.assertEqual(result.loads, [])
+            self.assertFalse(result.window_flag)
+            self.assertTrue(result.low_weight)
+            self.assertEqual(result.loop_mean, 0)
+
+    def test_reset_window_is_release_1_1(self):
+        self.assertEqual(model.REGISTER_RESET["delay_window"], 0x03FF0000)
+        self.assertEqual(model.window_bounds(model.REGISTER_RESET["delay_window"]), (0, 1023))
+
+        # loop case of release 1.1, with and without an explicit reset window
+        case, result = vectors.build("loop", 6, 7)
+        self.assertEqual([(l["frame"], l["delay"]) for l in result.loads], [(29, 352), (58, 350)])
+        self.assertEqual([f["new_delay"] for f in result.fits], [352, 350])
+        self.assertFalse(result.window_flag or any(f["limited"] for f in result.fits))
+        registers = dict(case["registers"], delay_window=model.window_word(0, 1023))
+        explicit = model.run(case["slots"], taps=6, registers=registers)
+        self.assertEqual(explicit.bins, result.bins)
+        self.assertEqual(explicit.loads, result.loads)
+
+        # the release 1.1 clamp at the ends of the range, now flagged
+        fit = model.estimate(slope_bank(1.0), 10)
+        self.assertEqual((fit["target"], fit["new_delay"], fit["limited"]), (-53, 0, True))
+        fit = model.estimate(slope_bank(-2.0), 1000)
+        self.assertEqual((fit["target"], fit["new_delay"], fit["limited"]), (1128, 1023, True))
+
+    def test_limited_loads_count_and_flag_is_sticky(self):
+        result = window_run(self.slots, 400, 600)
+        self.assertEqual([l["delay"] for l in result.loads], [400, 400])
+        self.assertEqual([f["limited"] for f in result.fits], [True, True])
+        self.assertEqual([l["frame"] for l in result.loads],
+                         [l["frame"] for l in self.reference.loads])
+        for load in result.loads:
+            admitted = [f["index"] for f in result.frames
+                        if f["admitted"] and f["index"] >= load["frame"]]
+            self.assertEqual(admitted[0], load["frame"])
+
+        # a reset window written during the first FIT frees the second fit
+        during = first_frame_after(result, result.fits[0]["start"])
+        freed = window_run(self.slots, 400, 600, window_writes=[(during, 0x03FF0000)])
+        self.assertTrue(freed.fits[0]["limited"])
+        self.assertFalse(freed.fits[1]["limited"])
+        self.assertEqual(freed.fits[1]["new_delay"], freed.fits[1]["target"])
+        self.assertTrue(freed.window_flag)
+
+    def test_open_loop_writes_not_limited(self):
+        frames = 8
+        length = vectors.LEAD_IN + frames * model.FRAME + vectors.TAIL
+        rng = np.random.default_rng(52)
+        slots = vectors.stream(*vectors.sideband_noise(rng, length, 28, 1), frames)
+        registers = {"delay_window": model.window_word(400, 600), "delay": 700}
+        writes = [(2, 100), (4, 1023), (6, 500)]
+        result = model.run(slots, registers=registers, delay_writes=writes,
+                           window_writes=[(3, model.window_word(450, 460))])
+        self.assertEqual([(l["frame"], l["delay"]) for l in result.loads], writes)
+        self.assertEqual([f["delay"] for f in result.frames[:2]], [700, 700])
+        self.assertFalse(result.window_flag)
+
+    def test_closed_loop_from_delay_outside_window(self):
+        frames = 40
+        length = vectors.LEAD_IN + frames * model.FRAME + vectors.TAIL
+        rng = np.random.default_rng(53)
+
+        # ideal delay 650, above the window: the load stops at the upper bound
+        high = vectors.stream(*vectors.sideband_noise(rng, length, 40, 1, lag=(512 - 650) / 64,
+                                                      band=(0.02, 0.25)), frames)
+        result = window_run(high, 400, 600, delay=700)
+        fit = result.fits[0]
+        self.assertAlmostEqual(fit["target"], 650, delta=8)
+        self.assertEqual((fit["new_delay"], fit["limited"]), (600, True))
+        self.assertEqual(result.loads[0]["delay"], 600)
+
+        # ideal delay 500, inside the window: the target is loaded unchanged
+        inside = vectors.stream(*vectors.sideband_noise(rng, length, 40, 1, lag=(512 - 500) / 64,
+                                                        band=(0.02, 0.25)), frames)
+        result = window_run(inside, 400, 600, delay=700)
+        fit = result.fits[0]
+        self.assertAlmostEqual(fit["target"], 500, delta=8)
+        self.assertEqual((fit["new_delay"], fit["limited"]), (fit["target"], False))
+        self.assertFalse(result.window_flag)
+
+    def test_window_taken_at_fit_start(self):
+        start = self.reference.fits[0]["start"]
+        end = self.reference.fits[0]["time"]
+        before = last_frame_before(self.reference, start)
+        during = first_frame_after(self.reference, start)
+        late = last_frame_before(self.reference, end)
+        self.assertLess(during, late)
+        window = model.window_word(400, 600)
+
+        early = window_run(self.slots, window_writes=[(before, window)])
+        self.assertEqual(early.fits[0]["window"], (400, 600))
+        self.assertEqual((early.fits[0]["new_delay"], early.fits[0]["limited"]), (400, True))
+
+        for frame in (during, late):
+            result = window_run(self.slots, window_writes=[(frame, window)])
+            first, second = result.fits[:2]
+            self.assertEqual(first["window"], (0, 1023))
+            self.assertEqual((first["new_delay"], first["limited"]),
+                             (self.reference.fits[0]["new_delay"], False))
+            self.assertEqual(second["window"], (400, 600))
+            self.assertEqual((second["new_delay"], second["limited"]), (400, True))
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -15,13 +15,16 @@ module sbs_estimator (
   input  logic [9:0]  delay_now,
   input  logic [31:0] threshold,
   input  logic [2:0]  loop_shift,
+  input  logic [9:0]  window_lower,
+  input  logic [9:0]  window_upper,
 
   output logic        done,
   output logic        load,
   output logic [9:0]  new_delay,
   output logic        low_weight,
   output logic [15:0] mean,
-  output logic [31:0] weight
+  output logic [31:0] weight,
+  output logic        window_hit
 );
 
   // --------------------------------------------------------------------------
@@ -437,6 +440,62 @@ module sbs_estimator (
   assign correction_shift = 5'd3 + 5'(loop_shift);
   assign delay_difference = $signed({7'd0, delay_now}) - 17'(correction);
 
+  // Delay window, taken at the start of each fit
+  logic [9:0] lower_q;
+  logic [9:0] upper_q;
+  logic       below_window;
+  logic       above_window;
+  logic       empty_window;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      lower_q <= window_lower;
+      upper_q <= window_upper;
+    end
+  end
+
+  // The bounds are compared with delay_now against correction plus each
+  // bound: delay_now - correction < lower_q is delay_now < correction +
+  // lower_q, and delay_now - correction > upper_q is delay_now > correction +
+  // upper_q, so the comparisons run beside the subtraction, not after it.
+  // With h the signed bits [15:10] of correction and l its unsigned bits
+  // [9:0], correction + bound = (h + c) * 1024 + s, where {c, s} = l + bound
+  // is an 11-bit sum that S_CORRECT registers beside correction itself. A
+  // sum whose h + c is 1 or more is at least 1024, above every delay; one
+  // whose h + c is -1 or less is negative, below every delay; otherwise the
+  // 10-bit s is compared with delay_now. The window registers change only on
+  // start, which sends the fit back to S_WAIT_FIRST, so S_FINISH always
+  // follows an S_CORRECT with the same bounds.
+  logic signed [15:0] correction_next;
+  logic [10:0]        window_low_part;
+  logic [10:0]        window_high_part;
+  logic signed [5:0]  correction_high;
+  logic               low_sum_over;
+  logic               low_sum_under;
+  logic               high_sum_over;
+  logic               high_sum_under;
+
+  assign correction_next = mean_value >>> correction_shift;
+
+  always_ff @(posedge clk) begin
+    if (state == S_CORRECT) begin
+      window_low_part  <= {1'b0, correction_next[9:0]} + {1'b0, lower_q};
+      window_high_part <= {1'b0, correction_next[9:0]} + {1'b0, upper_q};
+    end
+  end
+
+  assign correction_high = correction[15:10];
+  assign low_sum_over    = (!correction_high[5] && correction_high != 6'sd0) ||
+                           (correction_high == 6'sd0 && window_low_part[10]);
+  assign low_sum_under   = correction_high[5] && !(correction_high == -6'sd1 && window_low_part[10]);
+  assign high_sum_over   = (!correction_high[5] && correction_high != 6'sd0) ||
+                           (correction_high == 6'sd0 && window_high_part[10]);
+  assign high_sum_under  = correction_high[5] && !(correction_high == -6'sd1 && window_high_part[10]);
+
+  assign below_window = low_sum_over || (!low_sum_under && delay_now < window_low_part[9:0]);
+  assign above_window = high_sum_under || (!high_sum_over && delay_now > window_high_part[9:0]);
+  assign empty_window = lower_q > upper_q;
+
   always_ff @(posedge clk) begin
     case (state)
       S_SIGN: begin
@@ -458,9 +517,11 @@ module sbs_estimator (
       low_weight <= 1'b0;
       mean       <= 16'd0;
       weight     <= 32'd0;
+      window_hit <= 1'b0;
     end else begin
-      done <= 1'b0;
-      load <= 1'b0;
+      done       <= 1'b0;
+      load       <= 1'b0;
+      window_hit <= 1'b0;
       if (!start && state == S_CHECK) begin
         weight <= (sw[33:32] != 2'b00) ? 32'hffff_ffff : sw[31:0];
         if (weight_low) begin
@@ -470,13 +531,14 @@ module sbs_estimator (
       end
       if (!start && state == S_FINISH) begin
         done       <= 1'b1;
-        load       <= 1'b1;
+        load       <= !empty_window;
         low_weight <= 1'b0;
         mean       <= mean_value;
-        if (delay_difference < 0) begin
-          new_delay <= 10'd0;
-        end else if (delay_difference > 17'sd1023) begin
-          new_delay <= 10'd1023;
+        window_hit <= empty_window || below_window || above_window;
+        if (below_window) begin
+          new_delay <= lower_q;
+        end else if (above_window) begin
+          new_delay <= upper_q;
         end else begin
           new_delay <= delay_difference[9:0];
         end

@@ -23,6 +23,8 @@ module sbs_regs (
   output logic [9:0]  int_frames,
   output logic [7:0]  wait_frames,
   output logic [31:0] threshold,
+  output logic [9:0]  window_lower,
+  output logic [9:0]  window_upper,
   output logic        delay_write,
   output logic [9:0]  delay_value,
 
@@ -31,6 +33,7 @@ module sbs_regs (
   input  logic [1:0]  loop_phase,
   input  logic        low_weight,
   input  logic        saturated,
+  input  logic        window_hit,
   output logic        sat_clear,
   input  logic        tracking_on,
   input  logic [9:0]  delay_now,
@@ -79,6 +82,7 @@ module sbs_regs (
   localparam logic [15:0] ADDR_LOOP_MEAN   = 16'h0009;
   localparam logic [15:0] ADDR_LOOP_WEIGHT = 16'h000A;
   localparam logic [15:0] ADDR_LOAD_COUNT  = 16'h000B;
+  localparam logic [15:0] ADDR_WINDOW      = 16'h000C;
 
   typedef enum logic [1:0] {
     ACCESS_IDLE,
@@ -152,7 +156,7 @@ module sbs_regs (
   assign is_coef     = command_address_q[15:7] == 9'b0001_0000_0;
   assign is_gain     = command_address_q[15:8] == 8'h20;
   assign is_table    = is_coef || is_gain;
-  assign is_register = command_address_q <= ADDR_LOAD_COUNT;
+  assign is_register = command_address_q <= ADDR_WINDOW;
 
   always_comb begin
     case (command_address_q)
@@ -163,7 +167,8 @@ module sbs_regs (
       ADDR_INT_FRAMES,
       ADDR_WAIT_FRAMES,
       ADDR_THRESHOLD,
-      ADDR_BAD_FRAMES: is_writable = 1'b1;
+      ADDR_BAD_FRAMES,
+      ADDR_WINDOW:     is_writable = 1'b1;
       default:         is_writable = 1'b0;
     endcase
   end
@@ -277,6 +282,30 @@ module sbs_regs (
 
   assign threshold = threshold_q;
 
+  // Delay window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_lower <= 10'd0;
+      window_upper <= 10'd1023;
+    end else if (register_write && command_address_q == ADDR_WINDOW) begin
+      window_lower <= command_wdata_q[9:0];
+      window_upper <= command_wdata_q[25:16];
+    end
+  end
+
+  // A limited fit in the cycle of a clearing write leaves the flag set
+  logic window_limit_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_limit_q <= 1'b0;
+    end else if (window_hit) begin
+      window_limit_q <= 1'b1;
+    end else if (register_write && command_address_q == ADDR_STATUS && command_wdata_q[6]) begin
+      window_limit_q <= 1'b0;
+    end
+  end
+
   // Delay write pulse
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -334,7 +363,7 @@ module sbs_regs (
     case (command_address_q)
       ADDR_ID:          register_rdata = ID_VALUE;
       ADDR_MODE:        register_rdata = {30'd0, mode};
-      ADDR_STATUS:      register_rdata = {26'd0, loop_phase, saturated, low_weight, power_state};
+      ADDR_STATUS:      register_rdata = {25'd0, window_limit_q, loop_phase, saturated, low_weight, power_state};
       ADDR_LOOP_CTRL:   register_rdata = {25'd0, loop_shift, 3'd0, loop_closed};
       ADDR_DELAY:       register_rdata = {22'd0, delay_now};
       ADDR_INT_FRAMES:  register_rdata = {22'd0, int_frames};
@@ -344,6 +373,7 @@ module sbs_regs (
       ADDR_LOOP_MEAN:   register_rdata = {16'd0, loop_mean};
       ADDR_LOOP_WEIGHT: register_rdata = loop_weight;
       ADDR_LOAD_COUNT:  register_rdata = {16'd0, load_count_q};
+      ADDR_WINDOW:      register_rdata = {6'd0, window_upper, 6'd0, window_lower};
       default:          register_rdata = 32'd0;
     endcase
   end

@@ -225,6 +225,9 @@ module sbs_top #(
   logic [9:0]  reg_int_frames;
   logic [7:0]  reg_wait_frames;
   logic [31:0] reg_threshold;
+  logic [9:0]  reg_window_lower;
+  logic [9:0]  reg_window_upper;
+  logic        est_window_hit;
   logic        reg_delay_write;
   logic [9:0]  reg_delay_value;
   logic        sat_clear;
@@ -269,12 +272,15 @@ module sbs_top #(
     .int_frames   (reg_int_frames),
     .wait_frames  (reg_wait_frames),
     .threshold    (reg_threshold),
+    .window_lower (reg_window_lower),
+    .window_upper (reg_window_upper),
     .delay_write  (reg_delay_write),
     .delay_value  (reg_delay_value),
     .power_state  (power_state),
     .loop_phase   (loop_phase),
     .low_weight   (est_low_weight),
     .saturated    (xspec_saturated),
+    .window_hit   (est_window_hit),
     .sat_clear    (sat_clear),
     .tracking_on  (en_tracking_q),
     .delay_now    (fir_delay),
@@ -565,22 +571,25 @@ module sbs_top #(
   );
 
   sbs_estimator u_estimator (
-    .clk        (clk_estimator),
-    .rst_n      (smp_rst_n),
-    .start      (est_start),
-    .busy       (),
-    .rd_en      (est_rd_en),
-    .rd_addr    (est_rd_addr),
-    .rd_data    (est_rd_data),
-    .delay_now  (fir_delay),
-    .threshold  (reg_threshold),
-    .loop_shift (reg_loop_shift),
-    .done       (est_done),
-    .load       (est_load),
-    .new_delay  (est_new_delay),
-    .low_weight (est_low_weight),
-    .mean       (est_mean),
-    .weight     (est_weight)
+    .clk          (clk_estimator),
+    .rst_n        (smp_rst_n),
+    .start        (est_start),
+    .busy         (),
+    .rd_en        (est_rd_en),
+    .rd_addr      (est_rd_addr),
+    .rd_data      (est_rd_data),
+    .delay_now    (fir_delay),
+    .threshold    (reg_threshold),
+    .loop_shift   (reg_loop_shift),
+    .window_lower (reg_window_lower),
+    .window_upper (reg_window_upper),
+    .done         (est_done),
+    .load         (est_load),
+    .new_delay    (est_new_delay),
+    .low_weight   (est_low_weight),
+    .mean         (est_mean),
+    .weight       (est_weight),
+    .window_hit   (est_window_hit)
   );
 
   // --------------------------------------------------------------------------

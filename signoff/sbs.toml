@@ -7,10 +7,10 @@ include = ["signoff/sbs.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 8
 
-# The final database is the second ECO round's; make base-parasitics extracts the
-# routed base with variant = "base"
+# The final database is the routed base; make signoff passes an ECO round's
+# variant where one is run
 [vars]
-variant = "base_eco2"
+variant = "base"
 
 [files]
 synth = "build/synth/sbs_top.v"

@@ -1,13 +1,12 @@
 // ============================================================================
-// window_compare.sv  Proof that the window comparisons of release 1.2 equal
-//                    the 18-bit sums that they replace
+// window_compare.sv  Window comparisons against 18-bit sums
 // ============================================================================
-// The estimator of release 1.2 (eco/rtl.patch) sets below_window when
+// The estimator sets below_window when
 // delay_now - correction < lower_q and above_window when delay_now -
 // correction > upper_q. It compares delay_now with 11-bit sums of the low
 // ten bits of correction and each bound, and decides from the high bits of
 // correction whether the whole sum lies above or below every delay. `make
-// eco-proof` proves with Yosys's sat that both forms agree for every value
+// window-proof` proves with Yosys's sat that both forms agree for every value
 // of correction, bounds and delay (46 input bits), and that a form with one
 // carry term inverted (WINDOW_COMPARE_BAD) does not.
 module window_compare (
