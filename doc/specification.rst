@@ -820,8 +820,10 @@ core at 1.5:1                           2,077.44 x 1,375.92 um
 die, with a 10.2 um margin              2,097.90 x 1,398.60 um
 ======================================  ======================
 
-The macro coordinates in the table below are those of the first plan. The
-floorplan generator scales the towers to the outline it computes.
+The outline was frozen with release 1.0 and is kept since, so that the pins
+and pin order stay those of the first tape-out. The floorplan generator now
+takes the 364 rows of that core as given. The synthesis of release 2.0 (60,467
+cells with 8,339 flip-flops) fills it to 54.2% at the start of placement.
 
 10.2 Macros
 -----------
@@ -843,9 +845,9 @@ north, west of the middle                        sample_* pins and port register
 north, middle (x about 880)                      clk_smp, clk_scan and rst_smp_n pins, trunk root, u_regs, u_power
 north, east of the middle                        spec_* pins and port registers
 west half, below the stage-1 delay               FFT stages 2 to 8 flowing south (front)
-south centre, x 370 to 1,154, y 0 to 340         cross-spectrum banks as a facing pair, accumulator in the channel, open to the east
-south-east, x 1,273 to 1,690, y 0 to 340         reorder banks as a facing pair, reorder logic and u_pair in the channel, open to the west
-between the south towers, x 1,154 to 1,273       gap joining both channels and the core above, spectral gate
+south-west and south centre, x 0 to 1,609       cross-spectrum banks side by side (MX, flush south, 40 um apart), pins up to u_xspec directly above them and u_estimator above u_xspec, tracking gate above the gap
+south-east, x 1,661 to 2,077, y 0 to 340         reorder banks as a facing pair, reorder logic and u_pair in the channel, open to the west
+between the cross-spectrum and reorder banks     52 um notch below the reorder channel's mouth, spectral gate above it
 east edge, y about 360 to 480                    gain table (MX, flush east), u_combiner above it, output pipeline north to the spec_* port registers
 centre                                           u_estimator, u_ring beside u_regs
 west edge, y 500 to 800                          ring input, reset and scan input pins
@@ -859,13 +861,23 @@ between that channel and stages 2 to 8 below had to pass round the table's east
 end (up to 900 um), and setup missed by 5.754 ns (run route-2). The table now
 lies flush north with u_fir under its pins, and the stage-1 delay flush west
 130 um lower, its pins facing FFT stage 1 below it. Only the FIR's output to
-FFT stage 1 passes round the delay's east end. Each
-south tower is 340 um high and its two macros take 2 x 118.78 um, which leaves
-102 um. At the average of 19 um2 a placed instance (630,600 um2 over 33,000),
-the cross-spectrum channel (784 x 102 um) would be 72% full with u_xspec and
-the reorder channel (417 x 102 um) 67% full with u_reorder and u_pair. Both
-channels therefore open onto the 119 um gap between the towers, which takes the
-overflow and the spectral gate.
+FFT stage 1 passes round the delay's east end. The
+reorder tower is 340 um high and its two macros take 2 x 118.78 um, which
+leaves 102 um. At the average of 19 um2 a placed instance (630,600 um2 over
+33,000), the reorder channel (417 x 102 um) would be 67% full with u_reorder
+and u_pair, so it opens west onto the core above the cross-spectrum banks.
+
+Up to release 1.2 the cross-spectrum banks also formed a facing pair, south
+of centre. Their channel held the bank logic, while u_xspec's other logic
+and u_estimator sat above bank 1, so the bank's completion flag and the
+estimator's read data ran round the bank's east end (about 950 um of route
+for a 190 to 300 um span, runs corr-1 and route-5), and sign-off read the
+routed base 0.94 ns short of setup there. Since release 2.0 both banks lie
+flush south from the west edge with their pins up. Every bank pin then faces
+the open core, u_xspec sits in one area along the pin rows, and u_estimator
+above it, between the banks and u_regs. Bit k of the two banks lies 824 um
+apart, so each data bit's read multiplexer and write fan-out span that
+distance within one cycle.
 
 The north edge carries 63 pins, which fit east of the coefficient table with the
 18 sample pins between x 784 and the middle. The west edge carries 21 pins and
@@ -877,8 +889,9 @@ Interface, section 8.
 
 Each clock region is placed as a contiguous area so that its leaf tree stays
 local. Each gate is placed where its leaf tree is shortest, not at the centroid
-of its region. The tracking gate sits at the east mouth of the cross-spectrum
-channel and the spectral gate between the south towers and the gain table. The
+of its region. The tracking gate sits 20 um above the gap between the two
+cross-spectrum banks and the spectral gate between the south towers and the
+gain table. The
 always-on tap's leaf tree clocks u_regs, u_power, the reset synchronisers, the
 60 port registers at the north edge and the four enable registers, each placed
 beside its gate.

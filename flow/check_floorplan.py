@@ -16,6 +16,9 @@ TOLERANCE   = 1.0
 ASPECT      = 1.5
 ORIENTS     = {"R0", "MX"}
 PIN_DEPTH   = 30.0
+BANK_FRONT  = 300.0
+BANKS       = re.compile(r"u_xspec[./]u_bank[01][./]u_macro")
+SPARE       = re.compile(r"^spare_")
 SCAN_FLOP   = "sg13g2_sdfrbpq_1"
 FLOP        = re.compile(r"^sg13g2_s?df")
 LIMITS      = Path(__file__).resolve().parent.parent / "signoff/sbs.limits.toml"
@@ -134,6 +137,17 @@ def main():
         ox, oy = (v / dbu for v in inst.getLocation())
         check(abs(ox - float(x)) < 0.01 and abs(oy - float(y)) < 0.01 and inst.getOrient() == orient,
               f"{inst.getName()} at ({ox:.2f}, {oy:.2f}) {inst.getOrient()} as planned ({float(x):.2f}, {float(y):.2f}) {orient}")
+    # Cross-spectrum banks flush south with their pins up to open core
+    core_um = box_um(block.getCoreArea(), dbu)
+    banks = [inst for inst in macros if BANKS.fullmatch(inst.getName())]
+    check(len(banks) == 2, f"{len(banks)} cross-spectrum banks")
+    for inst in banks:
+        box = boxes[inst.getName()]
+        front = (box[0], box[3], box[2], box[3] + BANK_FRONT)
+        blocked = [name for name, macro in boxes.items() if name != inst.getName() and overlaps(front, macro)]
+        check(inst.getOrient() == "MX" and abs(box[1] - core_um[1]) < 0.01 and not blocked,
+              f"{inst.getName()} {inst.getOrient()} at y {box[1]:.2f} (core edge {core_um[1]:.2f}), "
+              f"{BANK_FRONT:.0f} um in front of its pins clear of {' '.join(blocked) or 'every macro'}")
     names = sorted(boxes)
     for i, first in enumerate(names):
         for second in names[i + 1:]:
@@ -240,8 +254,13 @@ def main():
     # Scan chains, traced from scan_in to scan_out on the placed database
     # ------------------------------------------------------------------------
     block = load(placed_db)
+    # Spare flops stay off the chains, so that a metal-only change can take
+    # one without breaking a chain
     scan_flops = {inst.getName() for inst in block.getInsts()
-                  if inst.getMaster().getName().startswith("sg13g2_sdf")}
+                  if inst.getMaster().getName().startswith("sg13g2_sdf") and not SPARE.match(inst.getName())}
+    spares = [inst for inst in block.getInsts()
+              if inst.getMaster().getName().startswith("sg13g2_sdf") and SPARE.match(inst.getName())]
+    print(f"info  {len(spares)} spare scan flops, off the chains")
     chained = set()
     lengths = []
     for chain in range(CHAINS):

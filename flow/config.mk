@@ -66,9 +66,10 @@ export PLACE_DENSITY      = 0.60
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = Metal5
 
-# Scan chains are stitched after the full global placement. The pins are
-# placed with the floorplan, so the skip-io pass and its hook place nothing.
-export POST_GLOBAL_PLACE_TCL = $(SBS_FLOW)/scan_stitch.tcl
+# Scan chains are stitched after the full global placement, and the spare
+# islands laid after them. The pins are placed with the floorplan, so the
+# skip-io pass and its hook place nothing.
+export POST_GLOBAL_PLACE_TCL = $(SBS_FLOW)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(SBS_FLOW)/supply_connect.tcl
 
 # ----------------------------------------------------------------------------
@@ -91,14 +92,16 @@ export CAP_MARGIN             = 20
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# The layer adjustments are set again ahead of global routing. The stock
-# antenna repair there has no margin, so the hook repairs in its place.
-# Timing is repaired once, on extracted parasitics, by the ECO stage, since
-# setup reads pessimistic at global route and repair there is slow.
-export PRE_GLOBAL_ROUTE_TCL         = $(SBS_FLOW)/fastroute.tcl
+# The layer adjustments are set again ahead of global routing. Timing is
+# repaired on the global routes, which see the detours round the macros
+# that placement's estimate misses. The stock antenna repair there has no
+# margin, so the hook repairs in its place and then lays the decaps.
+export PRE_GLOBAL_ROUTE_TCL         = $(SBS_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(SBS_FLOW)/global_route_post.tcl
 export SKIP_ANTENNA_REPAIR          = 1
-export SKIP_INCREMENTAL_REPAIR      = 1
+export SKIP_INCREMENTAL_REPAIR      = 0
+export SBS_GRT_SETUP_SLACK_MARGIN   = 0.20
+export SBS_GRT_HOLD_SLACK_MARGIN    = 0.10
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # The stage reports' register-to-register report_checks did not end within
@@ -109,6 +112,5 @@ export SKIP_REPORT_METRICS          = 1
 # Finishing
 # ----------------------------------------------------------------------------
 # Plain fill only, since the kit's decap cells break M1.b beside routed wires.
-# The second ECO round places decap cells ahead of its detailed routing
-# (flow/decap.tcl), and fill takes what is left.
+# The decaps are laid ahead of detailed routing, and fill takes what is left.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

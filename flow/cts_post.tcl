@@ -14,6 +14,12 @@ sizing_run up
 
 # Port budgets follow the built tree, so the constraints are read again
 # before repair. The flow has dropped SDC_FILE by now.
+# Spare flops are left free for the tree builder and locked once they hang
+# on their leaves
+set ::env(SBS_SPARES_STEP) lock
+uplevel #0 [list source [file dirname [info script]]/spares.tcl]
+unset ::env(SBS_SPARES_STEP)
+
 set ::clock_tree_built 1
 read_sdc $::env(SBS_SDC_FILE)
 estimate_parasitics -placement

@@ -1,9 +1,9 @@
 # ============================================================================
 # decap.tcl  Decoupling cells ahead of detailed routing
 # ============================================================================
-# Sourced by eco.tcl after the antenna repair on the global routes, when
-# SBS_DECAP_TCL names it. remove_fillers takes the decaps out again at the
-# start of the next round, so each round places its own.
+# Sourced after the antenna repair on the global routes, by the flow's hook
+# and by an ECO round when SBS_DECAP_TCL names it. remove_fillers takes the
+# decaps out again at the start of an ECO round, so each round places its own.
 set block       [ord::get_db_block]
 set dbu         [$block getDbUnitsPerMicron]
 set decap_large [[ord::get_db] findMaster sg13g2_decap_8]

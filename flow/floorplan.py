@@ -18,12 +18,15 @@ CORE_MARGIN   = 10.0     # um between die and core, at least
 SITE          = "CoreSite"
 PAIR_CHANNEL  = 100.0    # um between the macros of a facing pair
 FIR_GAP       = 130.0    # um between the coefficient table and the FFT delay below it
-SOUTH_GAP     = 110.0    # um between the two south towers
+BANK_GAP      = 40.0     # um between the two cross-spectrum banks
 GAIN_GAP      = 60.0     # um between the reorder tower and the gain table
 PIN_CLEARANCE = 30.0     # um between a pin group and the nearest macro
 NORTH_PITCH   = 2.88
 SIDE_PITCH    = 5.04
 WEST_SPAN     = (500.0, 800.0)
+
+# Outline frozen at release 1.0, rows of the die and its core
+FROZEN_ROWS   = 364
 
 SCAN_FLOP     = "sg13g2_sdfrbpq_1"
 TIE_CELL      = "sg13g2_tiehi"
@@ -139,8 +142,7 @@ def main():
     cell_area += (tied - sum(1 for master, _ in instances if master.startswith("sg13g2_tie"))) * tie_area
     core_area = (cell_area + macro_area) / UTILISATION
 
-    # Die of ASPECT:1 whose core, about CORE_MARGIN inside it and on the row
-    # grid, comes nearest core_area
+    # Die of ASPECT:1 whose core is about CORE_MARGIN inside it, on the row grid
     site_w, row_h = sizes[SITE]
     core_x = math.ceil(CORE_MARGIN / site_w) * site_w
     core_y = math.ceil(CORE_MARGIN / row_h) * row_h
@@ -151,7 +153,9 @@ def main():
         core_w = math.floor((die_w - 2 * core_x) / site_w) * site_w
         return die_w, die_h, core_w, rows * row_h
 
-    rows = min(range(10, 2000), key=lambda n: abs(outline(n)[2] * outline(n)[3] - core_area))
+    # The outline is the frozen one, and the area derivation only reports
+    # the utilisation that it gives
+    rows = FROZEN_ROWS
     die_w, die_h, core_w, core_h = outline(rows)
     die_w, die_h = snap(die_w, 0.005), snap(die_h, 0.005)
     core = (snap(core_x, 0.005), snap(core_y, 0.005), snap(core_x + core_w, 0.005), snap(core_y + core_h, 0.005))
@@ -195,13 +199,15 @@ def main():
     place("reorder_bank1", reorder_x, y0 + height + PAIR_CHANNEL, "R0")
     reorder_top = y0 + 2 * height + PAIR_CHANNEL
 
-    # South-centre tower: cross-spectrum banks
+    # Cross-spectrum banks side by side, flush south from the west edge, pins
+    # up to u_xspec and u_estimator above them. Stacked as a facing pair, the
+    # bank logic in the channel reached u_estimator and u_combiner only round
+    # bank 1 (950 um routes for 190 um spans, runs corr-1 and route-5).
     width, height = size("xspec_bank0")
-    xspec_x = reorder_x - SOUTH_GAP - width
-    if xspec_x < x0:
-        sys.exit("floorplan.py: the south towers do not fit the core width")
-    place("xspec_bank0", xspec_x, y0, "MX")
-    place("xspec_bank1", xspec_x, y0 + height + PAIR_CHANNEL, "R0")
+    place("xspec_bank0", x0, y0, "MX")
+    place("xspec_bank1", x0 + width + BANK_GAP, y0, "MX")
+    if x0 + 2 * width + BANK_GAP + BANK_GAP > reorder_x:
+        sys.exit("floorplan.py: the cross-spectrum banks do not fit west of the reorder tower")
 
     # Gain table above the reorder tower, flush east, pins up to the combiner
     width, height = size("gain")

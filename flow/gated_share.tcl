@@ -55,6 +55,8 @@ proc clock_source {net} {
 # ----------------------------------------------------------------------------
 set gated 0
 set free 0
+set spare_gated 0
+set spare_free 0
 set cache [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -79,6 +81,13 @@ foreach inst [$block getInsts] {
   } else {
     incr free
   }
+  if {[string match spare_* [$inst getName]]} {
+    if {[dict get $cache $key] eq "gate"} {
+      incr spare_gated
+    } else {
+      incr spare_free
+    }
+  }
 }
 
 set total [expr {$gated + $free}]
@@ -89,6 +98,14 @@ if {$total == 0} {
 set share [expr {100.0 * $gated / $total}]
 puts [format "registers %d, behind a clock gate %d, free %d, share %.1f%% (at least %.1f%%)" \
   $total $gated $free $share $minimum]
+
+# The spare flops count in the share; the figure without them is given too
+set functional [expr {$total - $spare_gated - $spare_free}]
+if {$functional > 0} {
+  puts [format "without the %d spare flops (%d gated): registers %d, behind a clock gate %d, share %.1f%%" \
+    [expr {$spare_gated + $spare_free}] $spare_gated $functional [expr {$gated - $spare_gated}] \
+    [expr {100.0 * ($gated - $spare_gated) / $functional}]]
+}
 if {$share < $minimum} {
   puts "gated share FAIL"
   exit 1

@@ -238,8 +238,8 @@ foreach region $regions {
   set tap($region) [list [expr {$cx + $pull * ($pin_x - $cx)}] [expr {$cy + $pull * ($top_y - $cy)}]]
 }
 
-# The tracking gate sits at the east mouth of the cross-spectrum channel,
-# between the two banks that its tree clocks
+# The tracking gate sits above the gap between the two cross-spectrum banks
+# that its tree clocks, just clear of their pin row
 set banks {}
 foreach inst [trunk_sinks [trunk_driven_net $gate(tracking)]] {
   if {[[$inst getMaster] isBlock]} {
@@ -249,11 +249,11 @@ foreach inst [trunk_sinks [trunk_driven_net $gate(tracking)]] {
 if {[llength $banks] != 2} {
   utl::error FLW 17 "[llength $banks] cross-spectrum banks found below u_cg_tracking"
 }
-set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} [list [[lindex $banks 0] getBBox] [[lindex $banks 1] getBBox]]]
-  lassign $boxes lower upper
-set mouth_x [expr {max([$lower xMax], [$upper xMax]) / double($dbu) + 20.0}]
-set mouth_y [expr {([$lower yMax] + [$upper yMin]) / 2.0 / $dbu}]
-set tap(tracking) [list $mouth_x $mouth_y]
+set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} [list [[lindex $banks 0] getBBox] [[lindex $banks 1] getBBox]]]
+lassign $boxes west east
+set gap_x [expr {([$west xMax] + [$east xMin]) / 2.0 / $dbu}]
+set gap_y [expr {max([$west yMax], [$east yMax]) / double($dbu) + 20.0}]
+set tap(tracking) [list $gap_x $gap_y]
 
 set aon_sinks {}
 foreach term $aon_loads {

@@ -94,6 +94,20 @@ def floorplan_gap(folder, inputs):
     return bad, floorplan_command(folder), expect
 
 
+# Bank 1 back where the facing pair had it, 100 um above bank 0's pins
+BANK = "u_xspec.u_bank1.u_macro"
+
+
+def floorplan_bank(folder, inputs):
+    link(inputs.floorplan, results(folder) / "2_floorplan.odb")
+    details = spoil("macro", inputs.place, results(folder) / "3_place.odb", folder, "--inst", BANK, "--dx", "-824.48",
+                    "--dy", "218.78")
+    bad = f"{BANK} moved over bank 0, from {details['from']} to {details['to']}"
+    expect = [r"^FAIL  u_xspec\.u_bank0\.u_macro MX at y [\d.]+ \(core edge [\d.]+\), 300 um in front of its pins "
+              r"clear of u_xspec\.u_bank1\.u_macro$", r"^\d+ failures$"]
+    return bad, floorplan_command(folder), expect
+
+
 def floorplan_pin(folder, inputs):
     link(inputs.floorplan, results(folder) / "2_floorplan.odb")
     details = spoil("pin", inputs.place, results(folder) / "3_place.odb", folder, "--port", "sample_valid")
@@ -205,6 +219,7 @@ CASES = {
     "floorplan-macro": ("check-floorplan", floorplan_macro, floorplan_good),
     "floorplan-gap":   ("check-floorplan", floorplan_gap,   floorplan_good),
     "floorplan-pin":   ("check-floorplan", floorplan_pin,   floorplan_good),
+    "floorplan-bank":  ("check-floorplan", floorplan_bank,  floorplan_good),
     "grid-supply":     ("check-grid",      grid_supply,     grid_good),
     "gated-share":     ("gated-share",     gated_share,     gated_good),
     "trunk-skew":      ("trunk-report",    trunk_skew,      trunk_good),
