@@ -69,6 +69,7 @@ export MAX_ROUTING_LAYER  = Metal5
 # Scan chains are stitched after the full global placement, and the spare
 # islands laid after them. The pins are placed with the floorplan, so the
 # skip-io pass and its hook place nothing.
+export PRE_GLOBAL_PLACE_TCL  = $(SBS_FLOW)/dout_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(SBS_FLOW)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(SBS_FLOW)/supply_connect.tcl
 
