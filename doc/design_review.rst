@@ -292,8 +292,8 @@ the patch was written, with only the requirements and the specification in
 hand, by working register writes and fits through it. The faults found are
 listed below, with DR-29 found while the specification was changed and DR-30
 found while the testbench was written. The checks named are those of the
-release 1.2 testbench, which the patch in eco/ adds, and of the model tests
-that its model patch adds.
+release 1.2 testbench and of its model tests, which release 1.2 carried as
+patches and release 2.0 holds in tb/ and model/.
 
 .. list-table::
    :header-rows: 1
@@ -362,3 +362,85 @@ taken every cycle, an unsigned or 12-bit target, an empty window that still
 loads, a low-weight fit setting bit 6, the delay taken at FIT start and bit 6
 set 600 cycles late. On the release 1.1 RTL the loop, loop_fast, loop_vectors
 and ring runs fail at their first DELAY_WINDOW access.
+
+=========================================
+7. Review of the Release 2.0 Floorplan
+=========================================
+
+Release 2.0 moves the two cross-spectrum banks from a facing pair south of
+centre to a row flush with the south edge, pins up (marseille-sbs Block
+Specification, section 10.2). The changed floorplan was reviewed on the placed
+trial fp1, before the flow was changed further, with only the requirements,
+the specification and the floorplan in hand. The review worked each case
+below through the placed database with ideal clocks and placement
+parasitics at the slow corner. The findings are listed below with the run or
+test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 9 27 22
+
+   * - ID
+     - Case and finding
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-34
+     - Bank pins against their logic. None of the 834 nets between a bank pin and its registers needs to pass round a macro. Bank 1's 64 read-data registers lay up to 914 um from their A_DOUT pins (median 197 um), pulled towards the read multiplexer above bank 0, against the rule of section 9.5, and the bank 1 read kept +0.40 ns.
+     - high
+     - flow/dout_registers.tcl fixes the 128 read-data registers in two rows in front of their pins for global placement and frees them for legalisation
+     - Bank paths of correlation.tcl at placement, global routing and sign-off's extraction (run record "Release 2.0", section 2), sign-off's slack check on the routed base
+   * - DR-35
+     - Bit k of the two banks lies 824 um apart, so the data nets of the banks grow from 17,276 to 68,908 um of HPWL (longest 895 um), while the read port to u_estimator shrinks from 19,531 to 3,477 um.
+     - low
+     - None; each such net spans one register-to-register cycle
+     - flow/bank_nets.py, sign-off's slack check on the routed base
+   * - DR-36
+     - Channels and pin rows. The 40 um gap and the 52 um notch carry 18 and 23 nets. The reorder channel's west mouth carries 420 nets against 476 horizontal tracks. Each bank has 346 Metal2 pins on its north edge (0.445 per um, 1.4 per um at the control pins), and the first row starts 2.18 um above them.
+     - medium
+     - None before routing
+     - Global routing overflow and detailed routing violations of the base, DRC at sign-off
+   * - DR-37
+     - Read-modify-write. The write follows the read by three cycles and must fall on an odd cycle, so no cycle is spare within the limit of 4. Every leg fits at placement: bank 0 read +1.11 ns, bank 1 read +0.40 ns, add +0.82 ns, write +4.24 ns.
+     - medium
+     - DR-34
+     - Sign-off's slack check on the routed base
+   * - DR-38
+     - clk_smp insertion. The tracking tap 20 um above the gap lies 1,460 um of trunk from the root, which the rates of section 9.3 put at about 2.92 ns of insertion against 2.7 ns, and the other branches would need padding to stay within 0.5 ns of skew.
+     - high
+     - None; the estimate rests on the budget's rates, and the built tree is measured
+     - Trunk report after the tree (fp1) and on the routed base with sign-off's extraction
+   * - DR-39
+     - The four regional gates sat within 110 um of each other in the centre after placement, so their leaf nets reached 1.4 to 2.0 mm.
+     - medium
+     - None; flow/trunk.tcl places each gate at its tap when it builds the trunk
+     - Trunk report per region
+   * - DR-40
+     - IR path. The banks have the same Metal5 straps per um of edge as the other macros, and the grid is connected, but flush on the south edge they are fed from the north only.
+     - low
+     - None
+     - Sign-off's IR-drop check on the routed base
+   * - DR-41
+     - Spare reach. A plain 200 um grid with points on macros dropped leaves the reorder channel up to 738 um and the notch 445 um from an island, and the small regions need spare registers of their own. The review also asked for the spare registers on the scan chains.
+     - medium
+     - Islands move into free sites of their own tile, a tile without registers gets none, and each island gets a register for every region with 15% of the tile's registers. The spare registers stay off the chains (section 11.6).
+     - Spare report of the placement (every cell within 281 um of an island on fp1), CI floorplan check of the chains
+   * - DR-42
+     - Unit spread. u_xspec has 176 cells, 18 of them control registers, about 500 um north of its main area, and u_estimator forms two lobes joined by 91 cells.
+     - low
+     - None; measured as regions-1 did, each unit now has 80% (u_xspec) and 89% (u_estimator) of its area in one group of bins, against 58% and 44% on release 1.1
+     - Run record "Release 2.0", section 1
+   * - DR-43
+     - North edge. Pins and root did not move. The 42 spectrum port registers sit up to 497 um from their pins, as before this change.
+     - low
+     - None
+     - Port budgets and skew of sign-off's clocks and slack checks
+   * - DR-44
+     - Stale figures in the specification: unit sizes, register and chain counts, the reorder channel (100 um, not 102 um), the clock pins' x and the tracking gate's place.
+     - low
+     - Corrected in sections 1, 5, 6, 9.3, 10.2 and 10.3
+     - None
+
+The fixes of DR-34 and DR-41 went into the flow before the release run. The
+figures of the runs that cover each item are in the run record "Release 2.0".
+

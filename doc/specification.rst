@@ -57,6 +57,10 @@ u_regs, u_power  always-on  1,000   register map, table access, modes, loop sche
 u_ring           clk_ring   500     register ring node and handshake to clk_smp
 ===============  =========  ======  ==========================================================================
 
+The synthesis of release 2.0 gives about twice these sizes: u_fft 33,504
+cells, u_combiner 10,819, u_xspec 7,103, u_estimator 6,957, u_fir 5,668 and
+8,339 registers in all.
+
 The register map, the ring protocol and the port timing are specified in
 marseille-sbs Interface. The top level is sbs_top. Its only parameter is TAPS,
 which is passed to u_fir and is set once from the first synthesis count.
@@ -508,7 +512,8 @@ stops only after its last frame has drained and its outputs are idle (valid
 low).
 
 Of the about 5,600 registers, about 600 are on clk_aon or in the ring domain,
-so about 89% sit behind a clock gate, against the 85% required.
+so about 89% sit behind a clock gate, against the 85% required. Release 2.0
+has 8,339 registers, of which @@GATED sit behind a clock gate.
 
 ==================
 6. Operating Modes
@@ -587,7 +592,8 @@ After any clk_smp reset the block is brought up in this order:
 Sign-off uses two modes set by pins. In func, test_mode and scan_en are 0. In
 shift, both are 1, clk_scan drives the roots of clk_smp and clk_ring through
 the multiplexers, all clock gates are open through SCE, and the resets come
-straight from their pins. The registers form 8 chains of about 700 registers,
+straight from their pins. The registers form 8 chains of about 700 registers (about 1,043 in release
+2.0, spare registers left out),
 from scan_in[i] to scan_out[i]. A chain stays within one clock tree or crosses
 it through a lock-up latch, and no chain ends on the first stage of a
 synchroniser. scan_out is tied to 0 in the RTL until scan insertion.
@@ -730,9 +736,9 @@ ns.
 
 The targets at the slow corner are an insertion delay of 2.7 ns from the pin to
 all registers and SRAMs, and a skew of 0.5 ns across all four regions and the
-always-on tap. The budget of the longest branch, to the tracking gate at the
-east mouth of the cross-spectrum channel with about 1.1 mm of trunk and 0.8 mm
-of leaf wire, is shown below. Figures include the 5% late derate.
+always-on tap. The budget of the longest branch, to the tracking gate (up to
+release 1.2 at the east mouth of the cross-spectrum channel) with about 1.1 mm
+of trunk and 0.8 mm of leaf wire, is shown below. Figures include the 5% late derate.
 
 ==========================================================  =======
 Segment                                                     Delay
@@ -842,7 +848,7 @@ Area                                             Contents
 ===============================================  ===========================================================================================================================================================
 north-west corner, x 0 to 784, y 1,045 to 1,376  coefficient table (R0, flush north) with u_fir and the coefficient loader below it; stage-1 delay (R0, flush west) 130 um lower, FFT stage 1 below its pins
 north, west of the middle                        sample_* pins and port registers, u_ingress and u_fir below
-north, middle (x about 880)                      clk_smp, clk_scan and rst_smp_n pins, trunk root, u_regs, u_power
+north, middle (x about 1,040)                    clk_smp, clk_scan and rst_smp_n pins, trunk root, u_regs, u_power
 north, east of the middle                        spec_* pins and port registers
 west half, below the stage-1 delay               FFT stages 2 to 8 flowing south (front)
 south-west and south centre, x 0 to 1,609       cross-spectrum banks side by side (MX, flush south, 40 um apart), pins up to u_xspec directly above them and u_estimator above u_xspec, tracking gate above the gap
@@ -862,9 +868,9 @@ end (up to 900 um), and setup missed by 5.754 ns (run route-2). The table now
 lies flush north with u_fir under its pins, and the stage-1 delay flush west
 130 um lower, its pins facing FFT stage 1 below it. Only the FIR's output to
 FFT stage 1 passes round the delay's east end. The
-reorder tower is 340 um high and its two macros take 2 x 118.78 um, which
-leaves 102 um. At the average of 19 um2 a placed instance (630,600 um2 over
-33,000), the reorder channel (417 x 102 um) would be 67% full with u_reorder
+reorder tower is 337.56 um high and its two macros take 2 x 118.78 um, which
+leaves 100 um. At the average of 19 um2 a placed instance (630,600 um2 over
+33,000), the reorder channel (417 x 100 um) would be 68% full with u_reorder
 and u_pair, so it opens west onto the core above the cross-spectrum banks.
 
 Up to release 1.2 the cross-spectrum banks also formed a facing pair, south
@@ -911,3 +917,176 @@ are on TopMetal1, and TopMetal2 is left to the chip. Static IR drop is at most
 3% per rail, computed with feed points only where the chip's TopMetal2 straps
 cross the block's TopMetal1 straps, at the pitch stated in marseille-sbs
 Interface, section 8.
+
+===============
+11. Spare Cells
+===============
+
+The block carries spare cells for changes after tape-out that alter the metal
+layers only. The cells are grouped in islands on a regular grid over the core.
+Every island contains the same 15 gates with its own tie cells, and one spare
+register for each clock region that holds a fair share of the registers
+around it.
+The islands are created after global placement, once the scan chains are
+stitched, and are legalised with the rest of the design in detailed placement.
+
+11.1 Island Contents
+--------------------
+
+The mix follows the cells added by the ECO of release 1.2, which used 2,035
+cells of the masters counted below and a few single cells of others. Cells of
+like function are grouped, and each group receives about its share of the
+patch. Two drive strengths of inverter and of buffer are kept. The island also
+carries one multiplexer and at least one register, although the patch used
+few of them, because a change that adds state or a hold path needs them. The groups and the
+island's cells are listed below.
+
+==================================================  ===========  ===========  ========================  ============
+Group                                               Patch cells  Patch share  Island cells              Island share
+==================================================  ===========  ===========  ========================  ============
+NAND2 (nand2_1, nand2_2, nand2b_1)                  445          21.9%        3 nand2_1                 18.8%
+NOR2 (nor2_1, nor2_2, nor2b_1)                      326          16.0%        2 nor2_1                  12.5%
+AND-OR-invert (a21oi, o21ai, a22oi, a221oi, a21o)   300          14.7%        1 a21oi_1, 1 o21ai_1      12.5%
+buffers (buf_1 to buf_16)                           268          13.2%        1 buf_2, 1 buf_8          12.5%
+inverters (inv_1, inv_2)                            262          12.9%        1 inv_1, 1 inv_2          12.5%
+XOR and XNOR                                        203          10.0%        1 xor2_1, 1 xnor2_1       12.5%
+NAND3, NAND4, NOR3, NOR4                            150          7.4%         1 nand3_1                 6.2%
+registers (dfrbpq_1)                                64           3.1%         1 to 3 sdfrbpq_1          6.2%
+mux2_1, and2_1                                      17           0.8%         1 mux2_1                  6.2%
+total                                               2,035        100%         16 to 18                  100%
+==================================================  ===========  ===========  ========================  ============
+
+The island shares are those of an island with one register. Every master
+carries the sg13g2\_ prefix. The 16 cells take 219.5 um2, each further
+register 63.5 um2, and the six tie cells of section 11.4 another 43.5 um2.
+
+Every spare instance is named after its island and its master without the
+prefix, as given below. The island name gives the tile's column and row,
+counted from the south-west corner.
+
+==============  ===============================  ======================
+Object          Name                             Example
+==============  ===============================  ======================
+spare cell      spare_<island>_<master>_<n>      spare_c3r1_nand2_1_2
+low tie cell    spare_<island>_tielo_<n>         spare_c3r1_tielo_4
+high tie cell   spare_<island>_tiehi_<n>         spare_c3r1_tiehi_0
+low tie net     spare_<island>_low_<n>           spare_c3r1_low_4
+high tie net    spare_<island>_high_<n>          spare_c3r1_high_0
+==============  ===============================  ======================
+
+11.2 Island Pitch
+-----------------
+
+The pitch is set by the wire that a change may add. A change that takes a
+spare routes a signal from its present net to the island and back, so the
+added wire is two legs of equal length in series on one path. Both legs
+together are allowed 10% of the clk_smp period at the slow corner. Each leg is
+driven by a nand2_1, the most common cell of the patch, at its slower
+(falling) edge, and is routed on Metal2 and Metal3. The values are listed
+below.
+
+=======================  ============  ===============================================================
+Quantity                 Value         Source
+=======================  ============  ===============================================================
+clk_smp period           7.142 ns      section 9.1
+budget per leg           0.357 ns      5% of the period
+drive resistance R       6.77 kOhm     nand2_1 fall delay against load, 0.0234 to 0.18 pF, 0.0966 ns
+                                       input slew, slow_1p08V_125C
+wire resistance r        2.04 Ohm/um   mean of Metal2 (2.54) and Metal3 (1.54), platform layer RC
+wire capacitance c       0.176 fF/um   mean of Metal2 (0.169) and Metal3 (0.183), platform layer RC
+load C                   2.8 fF        nand2_1 input pin
+=======================  ============  ===============================================================
+
+The delay of a leg of length L is that of the driver into the wire, plus the
+distributed delay of the wire and of its resistance into the load.
+
+::
+
+   t = R c L + r c L^2 / 2 + r L C
+
+With t = 0.357 ns the leg reaches L = 286 um, of which the three terms take
+0.341 ns, 0.015 ns and 0.002 ns. The RC fitted to sign-off's slow extraction is
+lower on both layers, so this reach is conservative.
+
+The reach is a Manhattan distance, as routed. On a square grid of pitch p the
+point farthest from every grid point is the centre of a grid square, at p/2 +
+p/2 = p, so the pitch may equal the reach. The core (2,077.44 x 1,375.92 um) is
+divided into the fewest columns and rows whose tiles are no longer than the
+reach, which gives 8 columns and 5 rows of tiles of 259.7 x 275.2 um. The
+island point lies at the centre of each tile, and no core point lies farther
+than 267.4 um from the nearest one.
+
+11.3 Island Count
+-----------------
+
+The registers of each tile are counted by region, following the clock through
+the fine-grain gates to the regional gate or to the clk_smp root multiplexer.
+Registers of the clk_ring domain are not counted, and a tile without registers
+gets no island. The island gets a spare register for the region with the most
+registers in its tile, and one more for each other region with at least 15% of
+them, so that the small regions get registers in the tiles where the large
+ones lead. An island point that falls under an SRAM or its 10 um halo moves to
+the nearest clear point of its own tile. The cells take the free sites nearest
+the island point, first in the gaps left by global placement within 40 um and
+then over movable cells, and they keep 10 um from the core edge.
+
+The counts follow the placement of each build. Release 2.0 (run @@RUN) has
+the islands and spare registers listed below.
+
+@@TABLE
+
+11.4 Tie-Off
+------------
+
+Every input of a spare is tied. RESET_B of the spare register is tied high,
+and every other input, D, SCD and SCE included, is tied low. Each island has
+its own tie cells, and no tie cell drives more than 8 inputs, the fanout limit
+of the PDK's cell library. An island with one register has 33 low inputs on five
+sg13g2_tielo cells and one high input on one sg13g2_tiehi. Outputs are left unconnected.
+
+Spare cells, tie cells and tie nets are marked dont_touch, so that repair
+neither sizes, buffers nor removes them. The supplies of every spare are
+connected before the mark is set.
+
+11.5 Clocking
+-------------
+
+The CLK pin of each spare register is connected to the clock net of its
+region before the clock tree is built. This is the output of the
+regional gate, or clk_aon in the always-on area. The tree builder then hangs
+the register on a leaf of that region's tree, and a change that uses it needs
+no new clock branch. Because the tree builder cannot reconnect a dont_touch
+register, the spare register is marked dont_touch only after the tree is
+built, once its CLK net is checked to be driven by a buffer of its region's
+tree. The tree builder hangs a few sinks on nets of its upper levels beside
+their buffers, and such a net counts as a leaf, since the register still
+needs no branch of its own.
+
+A spare register runs whenever its region's clock runs and sits below no
+fine-grain gate. A change that needs a fine-grain enable holds the register
+through the island's multiplexer. All five regions carry clk_smp with balanced
+insertion delay, so a change may also take a register of another region whose
+clock runs whenever the change needs it. The clk_ring domain has no spare register.
+
+11.6 Scan
+---------
+
+Spare registers stay off the scan chains. A spare inside a chain would have to
+be cut out of it by the change that takes it into use, which would alter the
+chain lengths and the scan patterns of the first tape-out. Off the chains, a
+change leaves the 8 chains and their patterns as they are. With SCE tied low a
+spare register always loads D. Note that a spare register taken into use is
+not covered by scan.
+
+11.7 Metal-Only Changes
+-----------------------
+
+A change may use any spare cell of any island, a spare register as described
+in section 11.5, and the tie cells. To use an input, its branch of the tie net
+is cut and the input is joined to the new net. Inputs left unused stay tied,
+and an output stays open until it is used.
+
+The spare pins lie on Metal1, so a change may alter Metal1 and every layer
+above it, Via1 up to TopMetal2. New signal wires keep to Metal2 to Metal5 like
+the rest of the block (section 10.4). The base layers (Activ, GatPoly, Cont and
+the implant and well layers) are not changed.

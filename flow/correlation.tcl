@@ -8,7 +8,7 @@
 # of set_layer_rc lines read after the platform's; SBS_CORR_PINS, a file of
 # endpoints to report; SBS_CORR_THROUGH, a pin that the path to the first of
 # them is reported through; SBS_CORR_SPEF_OUT, where the estimate is written;
-# SBS_CORR_BANKS set to 1 adds the cross-spectrum banks' paths and nets.
+# SBS_CORR_BANKS set to 1 adds the cross-spectrum banks' paths.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set root_dir [file normalize [file dirname [info script]]/..]
@@ -134,7 +134,7 @@ if {$pins ne ""} {
 # Cross-spectrum banks
 # ----------------------------------------------------------------------------
 # Worst paths out of the banks' read data, into their inputs and from their
-# registered data to u_estimator, and the length of every net on a bank pin
+# registered data to u_estimator
 if {[env_value SBS_CORR_BANKS] eq "1"} {
   set macros [get_cells {u_xspec.u_bank*.u_macro}]
   set data   [get_pins -quiet {u_xspec.bank*_data*/Q}]
@@ -156,33 +156,6 @@ if {[env_value SBS_CORR_BANKS] eq "1"} {
     puts $report [format "%s\t%s\t%s\t%s" $name $slack $start $end]
   }
 
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set count 0
-  set hpwl  0
-  set routed 0
-  set longest 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^u_xspec\.u_bank[01]\.u_macro$} [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] < 2} {
-        continue
-      }
-      set box [$net getTermBBox]
-      set length [expr {([$box dx] + [$box dy]) / double($dbu)}]
-      set wire [$net getWire]
-      incr count
-      set hpwl [expr {$hpwl + $length}]
-      set longest [expr {max($longest, $length)}]
-      if {$wire ne "NULL"} {
-        set routed [expr {$routed + [$wire getLength] / double($dbu)}]
-      }
-    }
-  }
-  puts $report [format "nets	%d	hpwl_um	%.0f	longest_hpwl_um	%.0f	routed_um	%.0f" $count $hpwl $longest $routed]
   close $report
   puts "CORR banks [exec cat $out.banks.tsv]"
 }
