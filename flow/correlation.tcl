@@ -87,6 +87,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
 }
 close $file
 puts "CORR endpoints $count"
+puts "CORR instances [llength [[ord::get_db_block] getInsts]]"
 
 report_worst_slack -max -digits 4
 report_tns -digits 4

@@ -87,6 +87,15 @@ case now prints ``FAIL  u_combiner.u_gain.u_macro at (1670.88, 388.90) MX as
 planned (1670.88, 408.90) MX``. The other five cases were not run again on
 that commit.
 
+Release 2.0 adds the case floorplan-bank for the cross-spectrum banks' pin
+side. It moves bank 1 onto bank 0, 100 um above bank 0's pins, where the
+facing pair of release 1.x had it (u_xspec.u_bank1.u_macro from 834.56, 11.34
+to 10.08, 230.12). On trial fp1 (commit a428133), with
+``make negative FLOW_VARIANT=fp1 NEGATIVE_CASES=floorplan-bank``, the check
+passed on the good input in 3 s and was caught in 8 s with
+``FAIL  u_xspec.u_bank0.u_macro MX at y 11.34 (core edge 11.34), 300 um in
+front of its pins clear of u_xspec.u_bank1.u_macro`` and ``4 failures``.
+
 The LEF check of the hand-off (flow/handoff/lef_abstract.py check) fails an
 input pin without gate area and an output pin without diffusion area. It was
 run on an abstract of the rebuilt routed base (run rebuild-1, variant base)

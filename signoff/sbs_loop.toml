@@ -11,5 +11,5 @@ include = ["signoff/sbs.toml"]
 # taken again from the loop phases if the RTL, testbench or vectors change.
 [power]
 workload = "test=loop_vectors"
-from_ns  = 544200                  # tracking enable rises at 544,202.5 ns
-to_ns    = 597220                  # and again at 597,224.8 ns
+from_ns  = 546500                  # tracking clock starts at 546,502.3 ns
+to_ns    = 599520                  # and again at 599,524.5 ns
