@@ -327,7 +327,10 @@ foreach region $::balance_regions {
 # ----------------------------------------------------------------------------
 # The leaf trees leave up to 0.45 ns between their clusters. Each leaf buffer
 # whose registers all come early gets buffers ahead of it, as long as its
-# latest register stays below the latest sink overall.
+# latest register stays below the latest sink overall. A trim buffer drives
+# one buffer input, so sg13g2_buf_2 serves: release 2.0's first run (final-20)
+# trimmed 661 leaves with sg13g2_buf_8, which drew 6.48 mW of the workload's
+# 79.74 mW.
 set ::balance_trim 0.30
 for {set pass 1} {$pass <= 2} {incr pass} {
   balance_retime
@@ -362,7 +365,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     lassign [balance_xy $driver] dx dy
     for {set i 0} {$i < $stages} {incr i} {
       incr trimmed
-      set inst [balance_new_buffer clk_trim_${pass}_${trimmed}_buf sg13g2_buf_8 $dx $dy]
+      set inst [balance_new_buffer clk_trim_${pass}_${trimmed}_buf sg13g2_buf_2 $dx $dy]
       set out [odb::dbNet_create $::balance_block clk_trim_${pass}_$trimmed]
       $out setSigType CLOCK
       set entry [$driver findITerm A]
