@@ -1,12 +1,6 @@
 # ============================================================================
 # cts_post.tcl  Branch balancing and timing repair after the tree
 # ============================================================================
-# Spare flops join leaves before the leaves are split, sized and balanced
-set ::env(SBS_SPARES_STEP) hang
-uplevel #0 [list source [file dirname [info script]]/spares.tcl]
-unset ::env(SBS_SPARES_STEP)
-estimate_parasitics -placement
-
 # Loads beyond an SRAM get their own buffer before the tree is sized
 set ::split_prefix clk_split
 source [file dirname [info script]]/clock_macro_split.tcl

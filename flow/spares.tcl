@@ -1,13 +1,10 @@
 # ============================================================================
 # spares.tcl  Spare-cell islands for metal-only changes
 # ============================================================================
-# Sourced after the scan chains are stitched, this lays the islands with the
-# spare flops' clock pins open. After the clock tree, with
-# ::env(SBS_SPARES_STEP) set to "hang", it joins each spare flop to the
-# nearest leaf of its region that has room, and with "lock" it sets
-# dont_touch on the spare flops. Isolated spare flops given to the tree
-# builder stretched the front tree by 0.2 ns (final-20: insertion 2.745 ns
-# at slow, trimmed leaves 661), and a dont_touch flop stops the builder.
+# Sourced after the scan chains are stitched, this lays the islands. Sourced
+# again after the clock tree with ::env(SBS_SPARES_STEP) set to "lock", it
+# only sets dont_touch on the spare flops, because a dont_touch flop stops
+# the tree builder from hanging it on a leaf.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -95,82 +92,6 @@ proc ::spare_clock_region {net {through_gates 1}} {
 # ----------------------------------------------------------------------------
 # Flop lock after the clock tree
 # ----------------------------------------------------------------------------
-# ----------------------------------------------------------------------------
-# Spare flops onto leaves after the clock tree
-# ----------------------------------------------------------------------------
-if {[info exists ::env(SBS_SPARES_STEP)] && $::env(SBS_SPARES_STEP) eq "hang"} {
-  set leaves {}
-  foreach net [$block getNets] {
-    if {![string match clkbuf_leaf_* [$net getName]] && [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match *buf* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set sinks 0
-    set buffers 0
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} {
-        continue
-      }
-      if {[regexp {buf|inv|lgcp} [[[$term getInst] getMaster] getName]]} {
-        incr buffers
-      } else {
-        incr sinks
-      }
-    }
-    if {$buffers > 0 || $sinks == 0 || $sinks >= $tie_fanout} {
-      continue
-    }
-    set region [::spare_clock_region $net 0]
-    if {$region eq ""} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] x y
-    lappend leaves [list $net $region $x $y $sinks]
-  }
-
-  set hung 0
-  foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $spare_flop} {
-      continue
-    }
-    set property [odb::dbStringProperty_find $inst sbs_spare_region]
-    if {$property eq "NULL"} {
-      utl::error FLW 226 "Spare flop [$inst getName] has no region"
-    }
-    set region [$property getValue]
-    lassign [$inst getLocation] fx fy
-    set best {}
-    set index 0
-    foreach leaf $leaves {
-      lassign $leaf net leaf_region x y sinks
-      if {$leaf_region eq $region && $sinks < $tie_fanout} {
-        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-        if {$best eq {} || $distance < [lindex $best 0]} {
-          set best [list $distance $index]
-        }
-      }
-      incr index
-    }
-    if {$best eq {}} {
-      utl::error FLW 227 "No leaf of region $region with room for spare flop [$inst getName]"
-    }
-    lassign $best distance index
-    set leaf [lindex $leaves $index]
-    set term [$inst findITerm CLK]
-    if {[$term getNet] ne "NULL"} {
-      $term disconnect
-    }
-    $term connect [lindex $leaf 0]
-    lset leaves $index 4 [expr {[lindex $leaf 4] + 1}]
-    incr hung
-  }
-  utl::info FLW 211 "Spares: $hung flops joined the nearest leaf of their region with fewer than $tie_fanout sinks"
-  return
-}
-
 if {[info exists ::env(SBS_SPARES_STEP)] && $::env(SBS_SPARES_STEP) eq "lock"} {
   # The tree builder hangs a sink it leaves out of every cluster straight on
   # a net of the top tree, beside that net's buffers. Such a net counts as a
@@ -475,7 +396,7 @@ foreach island $islands {
         continue
       }
       switch -- [$mterm getName] {
-        CLK     { }
+        CLK     { $term connect [dict get $clock_net $region] }
         RESET_B { lappend high $term }
         default { lappend low $term }
       }
