@@ -15,11 +15,12 @@ registers and port protocols are specified in
 marseille-sbs Block Specification and marseille-sbs Interface. Figures marked
 with a run are measured on that run's routed database. The block is delivered
 as release 1.2, the ECO database that `make signoff` builds from commit
-69e0d17 and signs off as run final-14, whose hand-off views `make signoff`
-writes to build/handoff12. Sections 1 to 9 give the figures of release 1.1
-(run final-6, commit 9a10208) unless another run is named; section 6.5
-lists those that moved in release 1.2, and every other one is within the
-rounding of those given.
+69e0d17 and signs off as run final-14. Release 2.0, the next base, is not
+signed off yet (section 9); its changes that concern the chip are in
+sections 5.2 and 6.6. Sections 1 to 9 give the figures of release 1.1 (run
+final-6, commit 9a10208) unless another run is named; section 6.5 lists
+those that moved in release 1.2, and every other one is within the rounding
+of those given.
 
 ========
 1. Views
@@ -376,7 +377,20 @@ do that. The halo holds on the south edge too, which has no pins in R0, so
 neighbouring instances stand at least 20 um apart, two halos. These distances were chosen from the pin pitches and the row margins;
 no chip-level run has tried them.
 
-5.2 Orientations
+5.2 Macros Inside the Block
+---------------------------
+
+Release 2.0 moves the two cross-spectrum banks (u_xspec.u_bank0 and
+u_bank1) from a facing pair south of centre to a row flush with the south
+edge, at x 10.08 and 834.56 um in block coordinates, MX, with their pins up.
+The other five SRAMs, the outline, the pins and the supply straps stay where
+release 1.x had them. The LEF abstract blocks Metal1 to Metal5 and TopMetal1
+over the whole outline in every release (section 5.1), so the move changes
+no obstruction that the chip sees. The block's south edge now has SRAMs along
+most of its length, which matters to the chip only through the block's own
+IR drop (section 4).
+
+5.3 Orientations
 ----------------
 
 The pin order of section 2 was chosen for R0. An orientation must keep the
@@ -464,11 +478,11 @@ shift  1          1        clk_scan at 25 MHz, clk_smp     straight from the pin
                            and clk_ring held low           inactive by the tester
 =====  =========  =======  ==============================  ===========================
 
-6.4 Delay Window of Release 1.2
--------------------------------
+6.4 Delay Window
+----------------
 
-Release 1.2 adds one register and one status bit to the map of release 1.1,
-as listed below. Software written for release 1.1 runs unchanged, because the
+Release 1.2 added one register and one status bit to the map of release 1.1,
+and release 2.0 holds them in its RTL. They are listed below. Software written for release 1.1 runs unchanged, because the
 reset window of 0 to 1,023 loads the same delays. The address 0x000C, which
 returned BAD_ADDRESS in release 1.1, is now mapped.
 
@@ -484,9 +498,9 @@ samples either side of the calibrated delay before it closes the loop
 (marseille-sbs Block Specification, section 7.1).
 
 Release 1.2 was made as an ECO on the routed database of release 1.1. That
-database has no spare cells, so the ECO places new cells on the base layers
-and routes every signal net again. A change of this kind after tape-out could
-not be made in the metal layers alone.
+database has no spare cells, so the ECO placed new cells on the base layers
+and routed every signal net again. Release 2.0 carries spare cells for such a
+change (section 6.6).
 
 6.5 Figures That Moved in Release 1.2
 -------------------------------------
@@ -540,6 +554,30 @@ ring_out_*  22.255       21.732        0.533       0.345
 The power by operating state (section 4) was measured on release 1.1 only;
 release 1.2 adds 2,143 cells (64 of them registers) and removes 569, and
 its workload power is 0.32 mW higher.
+
+6.6 Spare Cells and Metal-Only Changes
+--------------------------------------
+
+Release 2.0 carries 40 spare islands on a grid of 259.7 x 275.2 um over the
+core, 663 spare cells and 240 tie cells in all (marseille-sbs Block
+Specification, section 11). Each island holds 15 gates (three nand2_1, two
+nor2_1, inv_1, inv_2, a21oi_1, o21ai_1, nand3_1, xnor2_1, xor2_1, buf_2,
+buf_8 and mux2_1) and one to three spare scan registers (sg13g2_sdfrbpq_1),
+one on each clock region that holds a fair share of the registers around the
+island. Every spare instance is named spare_<island>_<cell>_<n>, every input
+is tied to a tie cell of its island, no tie cell drives more than 8 inputs,
+and the outputs are open. The spare registers hang on leaves of their
+region's clock tree and are on no scan chain.
+
+A change after tape-out that uses them alters Metal1 and the layers above it
+(Via1 to TopMetal2 as needed), while Activ, GatPoly, Cont and the implants
+stay. It cuts the branch of a tie net at the input that it takes, joins the
+input to the new net and routes on Metal2 to Metal5. A net that goes to an
+island and back within its cell's reach (286 um each way) adds at most a
+tenth of the clk_smp period at slow. A spare register taken into use is not
+covered by scan, and the chains and their patterns stay as they are. Such a
+change alters the block's netlist, so the chip takes new views of the block
+from it (section 1).
 
 ======================
 7. Register Ring Chain
@@ -604,6 +642,13 @@ chains in 2,086 cycles with 0 errors.
 =======
 9. Open
 =======
+
+Release 2.0's first whole run (final-20) met timing on the routed base
+without an ECO round, but it draws 79.74 mW on the workload against 78 mW,
+its clk_smp insertion is 2.745 ns at slow against 2.7 ns, and two supply
+stubs per net became pins; its views are not delivered. The pins, pin order,
+outline and supply straps of release 2.0 are those of release 1.2 once the
+stubs are gone (trial pdn22).
 
 The whole run final-14 on release 1.2 gives SIGNOFF PASS with the kit's extra
 DRC decks (0 markers), the drop fed at the TopMetal2 crossings, the power

@@ -513,7 +513,8 @@ low).
 
 Of the about 5,600 registers, about 600 are on clk_aon or in the ring domain,
 so about 89% sit behind a clock gate, against the 85% required. Release 2.0
-has 8,339 registers, of which @@GATED sit behind a clock gate.
+has 8,339 registers, of which 7,869 (94.4%) sit behind a clock gate (run
+final-20, spare registers left out).
 
 ==================
 6. Operating Modes
@@ -851,7 +852,7 @@ north, west of the middle                        sample_* pins and port register
 north, middle (x about 1,040)                    clk_smp, clk_scan and rst_smp_n pins, trunk root, u_regs, u_power
 north, east of the middle                        spec_* pins and port registers
 west half, below the stage-1 delay               FFT stages 2 to 8 flowing south (front)
-south-west and south centre, x 0 to 1,609       cross-spectrum banks side by side (MX, flush south, 40 um apart), pins up to u_xspec directly above them and u_estimator above u_xspec, tracking gate above the gap
+south-west and south centre, x 0 to 1,609        cross-spectrum banks side by side (MX, flush south, 40 um apart), pins up to u_xspec directly above them and u_estimator above u_xspec, tracking gate above the gap
 south-east, x 1,661 to 2,077, y 0 to 340         reorder banks as a facing pair, reorder logic and u_pair in the channel, open to the west
 between the cross-spectrum and reorder banks     52 um notch below the reorder channel's mouth, spectral gate above it
 east edge, y about 360 to 480                    gain table (MX, flush east), u_combiner above it, output pipeline north to the spec_* port registers
@@ -1030,11 +1031,26 @@ the nearest clear point of its own tile. The cells take the free sites nearest
 the island point, first in the gaps left by global placement within 40 um and
 then over movable cells, and they keep 10 um from the core edge.
 
-The counts follow the placement of each build. Release 2.0 (run @@RUN) has
-the islands and spare registers listed below.
+The counts follow the placement of each build. The placement of release 2.0
+(run final-20) has 40 islands and the spare registers listed below.
 
-@@TABLE
+=========  ===============
+Region     Spare registers
+=========  ===============
+front      31
+spectral   14
+tracking   8
+estimator  6
+always-on  4
+total      63
+=========  ===============
 
+The 40 islands hold 663 spare cells (600 gates and 63 registers), 1.04% of
+the 63,801 placed cells, tie cells excluded, with 240 tie cells. They take
+about 12,000 um2, 0.42% of the core. On trial fp1 every placed cell lay
+within 281 um of an island. On release 1.1's placement two cells above the
+gain table lay 288.5 um away, because the islands of that row move below the
+table's halo.
 11.4 Tie-Off
 ------------
 

@@ -218,3 +218,51 @@ should carry RUN with the loop closed, 121.7 mW for each sbs_top at the
 typical corner. Slow and fast corners, the loop and loop_fast runs, HOLD and
 DRAINING on their own were not measured for release 1.1 either.
 
+
+7. Release 2.0 (state-2.0a)
+===========================
+
+Release 2.0's testbench holds the delay window, so the windows were taken
+again by the rule of section 2, from an RTL simulation of the same runs at
+seed 1 with a monitor of u_power's state, the loop phase and the four enable
+registers. The closed-loop scenarios now clear the window flag over the
+register ring before their vectors play, which delays the loop run's first
+part by 322 clk_smp cycles (2,299.7 ns); loop_vectors also plays the window
+and window_empty vectors after it and ends at 1,085,751.8 ns (152,023
+edges). The workload run is unchanged, and the ring run is longer (86,481.1
+ns), with STANDBY throughout. The windows are listed below in ns.
+
+===========  =================  =================  ===========================================
+State        Release 1.1        Release 2.0        Events in the release 2.0 runs
+===========  =================  =================  ===========================================
+loop closed  544,200 - 597,220  546,500 - 599,520  tracking clock starts 546,502.3 and 599,524.5
+streaming    493,400 - 504,240  493,400 - 504,240  first bin out 493,387.2, last sample 504,235.9
+STANDBY      1,000 - 64,000     1,000 - 78,900     clk_smp stops at 78,979.8 for the first timeout
+===========  =================  =================  ===========================================
+
+The release 1.1 record gave the loop events one clk_smp cycle (7.142 ns)
+after the enable register's change, at the gated clock's first edge; the
+new windows keep that convention. The three configurations ran on final-20's
+database (variant rel20, a link to that run's results) at commit 86b1ecc::
+
+    signoff run signoff/sbs_loop.toml --only power,ir -D variant=rel20 -j 2 --out build/state20/loop
+    signoff run signoff/sbs_standby.toml --only power -D variant=rel20 -j 2 --out build/state20/standby
+    signoff run signoff/sbs_stream.toml --only power -D variant=rel20 -j 2 --out build/state20/stream
+
+The netlist runs end at the RTL's times (1.08575e+06, 86,481.1 and 533,640
+ns). Every check that ran passed. The figures are in mW.
+
+======================  ==================  ======  =====  ==========  =====  =============  ===========
+State                   Run                 Total   Clock  Sequential  Macro  Combinational  Release 1.1
+======================  ==================  ======  =====  ==========  =====  =============  ===========
+RUN, loop closed        state-2.0a loop     130.13  30.36  62.77       19.74  17.26          121.67
+RUN, loop open          state-2.0a stream   122.55  27.41  60.06       19.10  15.98          114.33
+workload (mostly HOLD)  final-20            79.74   26.31  40.21       10.44  2.79           71.98
+STANDBY                 state-2.0a standby  4.31    2.03   2.19        0.00   0.09           3.99
+======================  ==================  ======  =====  ==========  =====  =============  ===========
+
+The clock accounts for most of the rise: final-20's tree carries 661 trim
+buffers of sg13g2_buf_8 (6.48 mW on the workload, run record "Release 2.0",
+section 4). The static drop with the loop closed is 0.199%. These figures are
+those of release 2.0's first run, which misses the power goal; they were not
+measured again on a later run.

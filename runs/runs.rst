@@ -74,6 +74,14 @@ final-13    0f6725e       whole, --record     \-      \-      \-      \-        
 eco-t14     69e0d17       ECO, GDS            +0.113  0       +0.092  \-        0    \-          eco_window.rst
 final-14    69e0d17       whole, --record     +0.113  0       +0.092  \-        0    1,162,609   eco_window.rst
 release-4   6d90003       whole, --release    +0.113  0       +0.092  \-        0    1,162,609   eco_window.rst
+fn20, fn21  a59ed8d       sign-off, function  \-      \-      \-      \-        \-   \-          release_2.rst
+fp1         a428133       GDS                 +0.205  0       \-      0         0    \-          release_2.rst
+probe-fp1   a428133       sign-off, part      +0.253  0       -0.064  \-        \-   \-          release_2.rst
+final-20    256d2eb       whole, --record     +0.452  0       +0.022  0         0    1,183,103   release_2.rst
+state-2.0a  86b1ecc       power by state      \-      \-      \-      \-        \-   \-          power_states.rst
+cts22       c8322b3\*     clock tree          \-      \-      \-      \-        \-   \-          release_2.rst
+pdn22       c8322b3\*     floorplan           \-      \-      \-      \-        \-   \-          release_2.rst
+final-21    c8322b3       whole, --record     +0.442  0       -0.010  0         0    \-          release_2.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
