@@ -29,6 +29,7 @@ set core_east  [expr {[$core xMax] / double($dbu) - 10.0}]
 set core_south [expr {[$core yMin] / double($dbu) + 10.0}]
 set core_north [expr {[$core yMax] / double($dbu) - 10.0}]
 set split 0
+set feeds {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
     continue
@@ -56,6 +57,7 @@ foreach net [$block getNets] {
       continue
     }
     set far {}
+    set far_terms {}
     set worst 0.0
     foreach term $loads {
       lassign [::eco_point $term] x y
@@ -65,6 +67,7 @@ foreach net [$block getNets] {
       if {($below && $y >= [$box yMax]) || (!$below && $y < [$box yMin])} {
         set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
         lappend far $pin
+        lappend far_terms $term
         set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
     }
@@ -80,7 +83,54 @@ foreach net [$block getNets] {
     set y [expr {min(max($y, $core_south), $core_north)}]
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $far -location [list $x $y] \
       -buffer_name ${prefix}_buf_$split -net_name ${prefix}_net_$split
+
+    # The new buffer is fed from the tree node above that lies nearest its
+    # place, since the net's own driver may sit far along the SRAM's other
+    # side (final-21: the buffer at the stage-1 delay's east end was fed from
+    # x 207 um, and its leaves in the pocket west of it came 0.19 ns after
+    # every other front leaf)
+    # insert_buffer appends a number to the name, so the buffer is found as
+    # the new driver of the far loads
+    set new_buffer [[[[lindex $far_terms 0] getNet] getFirstOutput] getInst]
+    set best_net $net
+    set best_distance [expr {abs($driver_x - $x * $dbu) + abs($driver_y - $y * $dbu)}]
+    set upper [[lindex $drivers 0] getInst]
+    for {set depth 0} {$depth < 12} {incr depth} {
+      if {![string match *buf* [[$upper getMaster] getName]]} {
+        break
+      }
+      set input [[$upper findITerm A] getNet]
+      if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} {
+        break
+      }
+      set upper [[$input getFirstOutput] getInst]
+      if {![string match *buf* [[$upper getMaster] getName]] || [$input getITermCount] >= 8} {
+        continue
+      }
+      lassign [$upper getLocation] ux uy
+      set distance [expr {abs($ux - $x * $dbu) + abs($uy - $y * $dbu)}]
+      if {$distance < $best_distance} {
+        set best_net $input
+        set best_distance $distance
+      }
+    }
+    if {$best_net ne $net} {
+      lappend feeds [list $new_buffer $best_net]
+    }
     utl::info FLW 32 "ECO: [$net getName] round [$macro getName], [llength $far] loads at up to [format %.3f $worst] ns behind ${prefix}_buf_$split"
     incr split
   }
+}
+
+# The feeds change after the last timing query, since odb edits leave the
+# parasitics of the loop's nets out of date; the caller estimates them again
+if {![info exists ::split_refeed] || !$::split_refeed} {
+  set feeds {}
+}
+foreach feed $feeds {
+  lassign $feed buffer net
+  set entry [$buffer findITerm A]
+  $entry disconnect
+  $entry connect $net
+  utl::info FLW 33 "[$buffer getName] fed from [$net getName] instead"
 }

@@ -3,6 +3,7 @@
 # ============================================================================
 # Loads beyond an SRAM get their own buffer before the tree is sized
 set ::split_prefix clk_split
+set ::split_refeed 1
 source [file dirname [info script]]/clock_macro_split.tcl
 estimate_parasitics -placement
 source [file dirname [info script]]/clock_sizing.tcl
