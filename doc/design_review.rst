@@ -441,6 +441,9 @@ test that covers each.
      - Corrected in sections 1, 5, 6, 9.3, 10.2 and 10.3
      - None
 
-The fixes of DR-34 and DR-41 went into the flow before the release run. The
+The fixes of DR-34 and DR-41 went into the flow before the first whole run
+(final-20). That run confirmed DR-38: clk_smp insertion read 2.745 ns at
+slow. Its cause was a clock split buffer fed round the stage-1 delay rather
+than the tap's place, and the fix reads 2.439 ns at the tree (trial cts23). The
 figures of the runs that cover each item are in the run record "Release 2.0".
 

@@ -210,9 +210,49 @@ spare flops kept from the tree builder and joined to leaves afterwards
 spares are not the cause. That trial placed 1,180 trims, and it left the
 placed database with unclocked spare flops, which the gated-share check of
 CI refuses, so the flow went back to clocking them before the tree
-(commit 8ec35d7). The FFT now spreads further east and south-east
-(the reorder tower's notch) than on release 1.1, where the cross-spectrum
-tower took the south centre; the front tap's place was not changed.
+(commit 8ec35d7).
+
+flow/leaf_arrival.tcl lists a region's leaves with the trims above each
+taken off. On final-21's tree (4_cts.odb, placement parasitics) it gave::
+
+    leaf                               untrimmed   arrival   trims     x_um     y_um
+    clkbuf_leaf_240_clk_front_tap          2.652     2.652   0.000     78.7   1220.9
+    clkbuf_leaf_241_clk_front_tap          2.652     2.652   0.000    107.0   1217.2
+    clkbuf_leaf_248_clk_front_tap          2.642     2.642   0.000    155.0   1292.8
+    clkbuf_leaf_249_clk_front_tap          2.629     2.629   0.000    113.3   1232.3
+    clkbuf_leaf_247_clk_front_tap          2.592     2.592   0.000    160.8   1243.6
+    clkbuf_leaf_699_clk_front_tap          2.463     2.731   0.268   1715.5    166.3
+
+The five latest leaves clock u_fir.dout_q and u_fft.delay2 registers in the
+pocket between the coefficient table and the stage-1 delay, which opens only
+to the east. flow/clock_macro_split.tcl had put their split buffer at the
+stage-1 delay's east end (732, 1213 um), but fed it from the tree node that
+drove them before, clkbuf_7_42_0 at (207, 1039 um) below the SRAM, so the
+clock ran 525 um east and 650 um back west. The split buffer is now fed from
+the tree node above that lies nearest it (commit aecc65e). Trial cts23 built
+the tree again on final-21's placement::
+
+    clk_split_buf_120426 fed from clknet_2_1_0_clk_front_tap instead
+    branch front     latest sink 2.412 ns, 0 delay buffers, 0.000 ns added of 0.000
+    pass 1: 16 buffers ahead of early leaves
+    pass 2: 5 buffers ahead of early leaves
+
+and the trunk report on its tree (placement parasitics)::
+
+    slow   all                  2.049             2.439   skew 0.390
+    fast   all                  0.899             1.117   skew 0.217
+    TRUNK PASS (insertion <= 2.7 ns, skew <= 0.5 ns, enable slack positive)
+
+=====================================  ========  ========  =====
+figure                                 final-20  final-21  cts23
+=====================================  ========  ========  =====
+front branch's latest leaf, tree (ns)  2.676     2.676     2.412
+trim buffers                           661       797       21
+insertion, slow (ns)                   2.745     2.767     \-
+=====================================  ========  ========  =====
+
+The insertion of final-20 and final-21 is sign-off's; cts23 was not routed,
+and at the tree it read 2.439 ns.
 
 RTL. The random runs found one difference, at u_fft.write_data_q[1] in cycle
 18,552 of one run. The register's cone (the stage-1 butterfly on the delay
@@ -253,9 +293,9 @@ estimate there is short of sign-off's by 0.11 to 0.16 ns, and one ECO round
 ==============
 
 * No release run (`--release`) on release 2.0, and no ECO round.
-* The insertion fix (front tap) was not tried; the fixes after final-20
-  (buf_2 trims, rows under 40 um cut) were each tried on their own (final-21
-  to its end, pdn22 to the floorplan).
+* The fixes after final-20 were each tried on their own (buf_2 trims to the
+  end of final-21, rows under 40 um cut to the floorplan in pdn22, the split
+  buffer's feed to the tree in cts23); no whole run has all of them.
 * The rtl random difference was not reproduced or explained.
 * Power by group on release 2.0 comes from final-20's table; the power by
   state (runs/power_states.rst, section 7) is on final-20's database.

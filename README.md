@@ -34,9 +34,11 @@ difference in 64 random runs), and the project's trunk report (insertion
 of sg13g2_buf_2) drew 74.92 mW and passed lock, but missed hold by 0.010 ns
 at the gain SRAM's address pins, the rtl check in the same way and the
 trunk report (2.767 ns); its DRC had not finished when these records were
-written. The cause of the insertion, the hold margin at the SRAM pins and
-the rtl difference are the open work (section Status), and the misses of the
-latest runs stand in signoff/pending with their causes.
+written. The insertion's cause, a clock split buffer fed round an SRAM,
+was found and fixed after final-21 (trial cts23: 2.439 ns at the tree, 21
+trims instead of 797), but not yet routed; the hold margin at the SRAM pins
+and the rtl difference are open (section Status). The misses of the latest
+runs stand in signoff/pending with their causes.
 
 ## Targets and results
 
@@ -223,15 +225,23 @@ Open and known weaknesses:
   goal (74.92 mW) but missed hold by 0.010 ns at the gain SRAM's address pins,
   and the rtl check and the trunk report (2.767 ns) as final-20 did.
   signoff/pending lists what the latest runs missed.
-* The clock insertion: the front branch's latest leaf reads 2.69 ns after the
-  tree (2.35 ns on release 1.1), and the trunk balancing pads every other
-  branch to it. Trial cts22, with the spare flops kept off the tree builder,
-  read 2.692 ns as well, so the spares are not its cause; the front tap's
-  place against the FFT's spread to the south-east is the next suspect and
-  was not tried.
+* The clock insertion and the trims: the front branch's latest leaves read
+  2.59 to 2.65 ns after the tree (2.35 ns on release 1.1) and every other
+  branch was padded to them. They lie in the pocket between the coefficient
+  table and the stage-1 delay, behind the split buffer at the stage-1
+  delay's east end, which the tree had fed from x 207 um below the SRAM
+  (flow/leaf_arrival.tcl on final-21's tree). The split buffer is now fed
+  from the tree node nearest it (commit aecc65e). Trial cts23 on final-21's
+  placement: the front branch's latest leaf 2.412 ns, 21 trims instead of
+  797, and the trunk report at the tree 2.439 ns insertion and 0.390 ns skew
+  at slow (TRUNK PASS; final-20 read 2.745 ns at sign-off). This has not been
+  routed or signed off.
 * Fixes committed after final-20 and not yet through a whole run together:
-  trim buffers of sg13g2_buf_2 (c8322b3, run final-21: 74.92 mW) and rows
-  under 40 um cut (trial pdn22: 28 supply straps per net again).
+  trim buffers of sg13g2_buf_2 (c8322b3, run final-21: 74.92 mW), rows
+  under 40 um cut (trial pdn22: 28 supply straps per net again) and the
+  split buffer's feed (trial cts23). The next whole run, `make signoff
+  SIGNOFF_FLAGS=--record` from a clean checkout, is the next step, then
+  `--release`.
 * Hold at the gain SRAM's address pins: +0.022 ns on final-20 and -0.064 ns
   on the trial fp1, where the flow's repair saw its 0.10 ns margin. The
   flow's hold estimate at SRAM pins is optimistic by up to 0.16 ns.
