@@ -251,8 +251,11 @@ trim buffers                           661       797       21
 insertion, slow (ns)                   2.745     2.767     \-
 =====================================  ========  ========  =====
 
-The insertion of final-20 and final-21 is sign-off's; cts23 was not routed,
-and at the tree it read 2.439 ns.
+The insertion of final-20 and final-21 is sign-off's; cts23 was taken on to
+global routing only, and at the tree it read 2.439 ns. Its global routing
+with repair and decaps ended with 0 overflow, setup +0.127 ns (the flow's
+estimate, 58 endpoints inside the 0.20 ns margin; final-20 read +0.181 ns
+there), hold +0.101 ns and 2.347 nF of decaps on each rail.
 
 RTL. The random runs found one difference, at u_fft.write_data_q[1] in cycle
 18,552 of one run. The register's cone (the stage-1 butterfly on the delay

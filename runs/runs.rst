@@ -81,7 +81,7 @@ final-20    256d2eb       whole, --record     +0.452  0       +0.022  0         
 state-2.0a  86b1ecc       power by state      \-      \-      \-      \-        \-   \-          power_states.rst
 cts22       c8322b3\*     clock tree          \-      \-      \-      \-        \-   \-          release_2.rst
 pdn22       c8322b3\*     floorplan           \-      \-      \-      \-        \-   \-          release_2.rst
-cts23       aecc65e       clock tree          +0.056  0       +0.100  \-        \-   \-          release_2.rst
+cts23       aecc65e       global route        +0.127  0       +0.101  0         \-   \-          release_2.rst
 final-21    c8322b3       whole, --record     +0.442  0       -0.010  0         0    \-          release_2.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 

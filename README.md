@@ -234,8 +234,9 @@ Open and known weaknesses:
   from the tree node nearest it (commit aecc65e). Trial cts23 on final-21's
   placement: the front branch's latest leaf 2.412 ns, 21 trims instead of
   797, and the trunk report at the tree 2.439 ns insertion and 0.390 ns skew
-  at slow (TRUNK PASS; final-20 read 2.745 ns at sign-off). This has not been
-  routed or signed off.
+  at slow (TRUNK PASS; final-20 read 2.745 ns at sign-off); its global
+  routing with repair read +0.127 ns setup, +0.101 ns hold and 0 overflow.
+  It has not been routed in detail or signed off.
 * Fixes committed after final-20 and not yet through a whole run together:
   trim buffers of sg13g2_buf_2 (c8322b3, run final-21: 74.92 mW), rows
   under 40 um cut (trial pdn22: 28 supply straps per net again) and the
