@@ -266,8 +266,9 @@ one synthesises the whole FFT again. The cause was not found.
 
 final-21 (commit c8322b3, trims of sg13g2_buf_2) ran the same way from a
 clean clone inside the project's parent folder, so that lock applies.
-It gave LOCK PASS and these results (its DRC had not
-ended when this record was written)::
+It ended in SIGNOFF FAIL with 28 checks passed (lock 3 of
+3, goals 9 of 9, DRC 3 of 3 with the extra decks in 3,078 s, LVS 13 of 13),
+and these misses::
 
     FAIL  slack        37 of 39 items passed, 176 s
             fail hold/func/fast_1p32V_m40C: -0.010402 ns (at least 0), u_combiner.sram_addr[5]$_DFFE_PP_/Q to u_combiner.u_gain.u_macro/A_ADDR[5]; 1 of 17144 endpoints miss, by 0.0104 ns in all

@@ -33,8 +33,10 @@ difference in 64 random runs), and the project's trunk report (insertion
 2.745 ns against 2.7 ns); the hand-off's pin-table check also failed. The second whole run (final-21, commit c8322b3, the trims
 of sg13g2_buf_2) drew 74.92 mW and passed lock, but missed hold by 0.010 ns
 at the gain SRAM's address pins, the rtl check in the same way and the
-trunk report (2.767 ns); its DRC had not finished when these records were
-written. The insertion's cause, a clock split buffer fed round an SRAM,
+trunk report (2.767 ns). It ended in SIGNOFF FAIL with 28 checks passed,
+lock, goals (9 of 9) and DRC with the extra decks among them; scan shift,
+gated share and the four-state simulation passed, and the hand-off failed on
+the pin table and the trunk as final-20's did. The insertion's cause, a clock split buffer fed round an SRAM,
 was found and fixed after final-21 (trial cts23: 2.439 ns at the tree, 21
 trims instead of 797), but not yet routed; the hold margin at the SRAM pins
 and the rtl difference are open (section Status). The misses of the latest
