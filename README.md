@@ -91,16 +91,17 @@ release 1.x, and changes the following, each for a reason found on release
   up, instead of a facing pair south of centre. The bank flag and the
   estimator's read data ran round bank 1 there (950 um of route for a 190 um
   span) and were the worst paths of release 1.1's base at sign-off (-0.94 ns,
-  runs/correlation.rst). The read port to u_estimator now measures 3,477 um
-  of HPWL against 19,531 um, and each of u_xspec and u_estimator sits in one
-  area without fences. The bank data nets grow from 17,276 to 68,908 um,
+  runs/correlation.rst). The read port to u_estimator now measures 3,654 um
+  of HPWL against 19,531 um (final-20), and each of u_xspec and u_estimator sits in one
+  area without fences. The bank data nets grow from 17,276 to 66,196 um,
   because bit k of the two banks lies 824 um apart. The floorplan was
   reviewed before the flow changed (doc/design_review.rst, section 7,
   DR-34 to DR-44), and the read-data registers of the banks are now held at
   their pins for global placement (DR-34).
 * Timing is repaired on global-routing parasitics with 0.20 ns of setup
   margin, and decoupling cells are placed ahead of detailed routing, so that
-  the routed base meets timing without an ECO round. `make signoff` routes
+  the routed base meets timing without an ECO round (final-20 did; final-21
+  missed hold by 0.010 ns at one SRAM pin). `make signoff` routes
   the whole block once.
 * Spare islands for metal-only changes (flow/spares.tcl, marseille-sbs Block
   Specification, section 11): 40 islands of 15 gates and one to three scan flops
