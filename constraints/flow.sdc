@@ -42,3 +42,11 @@ set_input_delay  {*}$scan_outside -min 0.0  -add_delay [get_ports {scan_en scan_
 set_false_path -from [get_ports test_mode]
 set_output_delay {*}$scan_outside -max 10.0 -add_delay [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0.0  -add_delay [get_ports scan_out*]
+
+# ----------------------------------------------------------------------------
+# SRAM hold margin
+# ----------------------------------------------------------------------------
+# The flow's hold estimate at SRAM input pins has come out 0.11 to 0.16 ns
+# short of sign-off's, so in the flow alone the SRAM clock pins get 0.15 ns
+# more hold uncertainty than the clock.
+set_clock_uncertainty -hold 0.20 [get_pins *u_macro/*_CLK]
