@@ -189,6 +189,7 @@ module sbs_power #(
   logic        tracking_req_q;
   logic        estimator_req_q;
   logic        fit_running_q;
+  logic        fit_stopped_q;
   logic        fit_has_load_q;
   logic [9:0]  fit_delay_q;
   logic        loop_issued_q;
@@ -197,8 +198,16 @@ module sbs_power #(
   logic        want_estimator;
   logic        loop_issue;
   logic        open_issue;
+  logic        load_clear;
+  logic        open_pending_q;
+  logic [9:0]  open_delay_q;
+  logic        load_req_q;
 
   assign loop_active = state_q == STATE_RUN && loop_closed;
+
+  // An integration starts only after every DELAY load has been applied,
+  // because the one-bit epoch cannot tell a frame from two loads back.
+  assign load_clear = !open_pending_q && !load_req_q && !load_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,6 +216,7 @@ module sbs_power #(
       integrate_start <= 1'b0;
       fit_start       <= 1'b0;
       fit_running_q   <= 1'b0;
+      fit_stopped_q   <= 1'b0;
       fit_has_load_q  <= 1'b0;
       loop_issued_q   <= 1'b0;
     end else begin
@@ -225,7 +235,7 @@ module sbs_power #(
             loop_q <= LOOP_IDLE;
           end else if (boundary_edge && wait_q != 8'd0) begin
             wait_q <= wait_q - 8'd1;
-          end else if (boundary_edge && tracking_req_q) begin
+          end else if (boundary_edge && tracking_req_q && load_clear) begin
             loop_q          <= LOOP_INTEGRATE;
             integrate_start <= 1'b1;
           end
@@ -236,23 +246,27 @@ module sbs_power #(
           end else if (integrate_done) begin
             loop_q         <= LOOP_FIT;
             fit_running_q  <= 1'b0;
+            fit_stopped_q  <= 1'b0;
             fit_has_load_q <= 1'b0;
           end
         end
+        // A FIT that has begun always runs to its end, even once the loop
+        // stops, and loads only if the loop ran throughout
         LOOP_FIT: begin
           if (fit_load) begin
             fit_has_load_q <= 1'b1;
           end
+          if (!loop_active) begin
+            fit_stopped_q <= 1'b1;
+          end
           if (!fit_running_q) begin
-            if (!loop_active) begin
-              loop_q <= LOOP_IDLE;
-            end else if (boundary_edge && estimator_req_q) begin
+            if (boundary_edge && estimator_req_q) begin
               fit_running_q <= 1'b1;
               fit_start     <= 1'b1;
             end
           end else if (fit_done) begin
             fit_running_q <= 1'b0;
-            if (!loop_active) begin
+            if (fit_stopped_q || !loop_active) begin
               loop_q <= LOOP_IDLE;
             end else if (fit_has_load_q || fit_load) begin
               loop_q        <= LOOP_LOAD;
@@ -317,9 +331,6 @@ module sbs_power #(
   // --------------------------------------------------------------------------
   // Delay loads
   // --------------------------------------------------------------------------
-  logic       open_pending_q;
-  logic [9:0] open_delay_q;
-  logic       load_req_q;
   logic       load_free;
 
   // A load goes out only while the front clock runs and will still run at

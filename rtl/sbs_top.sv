@@ -131,6 +131,25 @@ module sbs_top #(
     .gated_clk   (clk_estimator)
   );
 
+  // A one-cycle pulse from a gated region stays high when its clock stops,
+  // so the always-on logic takes it only in the cycle after a clock edge of
+  // that region.
+  logic front_edge_q;
+  logic tracking_edge_q;
+  logic estimator_edge_q;
+
+  always_ff @(posedge clk_aon or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      front_edge_q     <= 1'b0;
+      tracking_edge_q  <= 1'b0;
+      estimator_edge_q <= 1'b0;
+    end else begin
+      front_edge_q     <= en_front_q;
+      tracking_edge_q  <= en_tracking_q;
+      estimator_edge_q <= en_estimator_q;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Sample port registers
   // --------------------------------------------------------------------------
@@ -253,7 +272,12 @@ module sbs_top #(
   logic        xspec_saturated;
   logic [9:0]  fir_delay;
   logic        fft_bad_frame;
+  logic        fft_bad_pulse;
   logic        fir_load_done;
+  logic        fir_load_pulse;
+
+  assign fft_bad_frame = fft_bad_pulse & front_edge_q;
+  assign fir_load_done = fir_load_pulse & front_edge_q;
 
   sbs_regs u_regs (
     .clk          (clk_aon),
@@ -311,9 +335,18 @@ module sbs_top #(
   logic       xspec_integrate;
   logic       xspec_start;
   logic       xspec_done;
+  logic       xspec_done_pulse;
   logic       est_start;
   logic       est_done;
+  logic       est_done_pulse;
   logic       est_load;
+  logic       est_load_pulse;
+  logic       est_window_pulse;
+
+  assign xspec_done     = xspec_done_pulse & tracking_edge_q;
+  assign est_done       = est_done_pulse & estimator_edge_q;
+  assign est_load       = est_load_pulse & estimator_edge_q;
+  assign est_window_hit = est_window_pulse & estimator_edge_q;
   logic [9:0] est_new_delay;
   logic       fir_load_req;
   logic [9:0] fir_load_delay;
@@ -411,7 +444,7 @@ module sbs_top #(
     .load_req   (fir_load_req),
     .load_delay (fir_load_delay),
     .load_busy  (fir_load_busy),
-    .load_done  (fir_load_done),
+    .load_done  (fir_load_pulse),
     .epoch      (fir_epoch),
     .delay_q    (fir_delay),
     .d_int      (fir_d_int),
@@ -447,7 +480,7 @@ module sbs_top #(
     .out_first (fft_first),
     .out_bad   (fft_bad),
     .out_epoch (fft_epoch),
-    .bad_frame (fft_bad_frame)
+    .bad_frame (fft_bad_pulse)
   );
 
   // --------------------------------------------------------------------------
@@ -561,7 +594,7 @@ module sbs_top #(
     .int_frames    (reg_int_frames),
     .start         (xspec_start),
     .admitted      (),
-    .done          (xspec_done),
+    .done          (xspec_done_pulse),
     .bank_done     (),
     .saturated     (xspec_saturated),
     .sat_clear     (sat_clear),
@@ -583,13 +616,13 @@ module sbs_top #(
     .loop_shift   (reg_loop_shift),
     .window_lower (reg_window_lower),
     .window_upper (reg_window_upper),
-    .done         (est_done),
-    .load         (est_load),
+    .done         (est_done_pulse),
+    .load         (est_load_pulse),
     .new_delay    (est_new_delay),
     .low_weight   (est_low_weight),
     .mean         (est_mean),
     .weight       (est_weight),
-    .window_hit   (est_window_hit)
+    .window_hit   (est_window_pulse)
   );
 
   // --------------------------------------------------------------------------

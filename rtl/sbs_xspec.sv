@@ -35,6 +35,7 @@ module sbs_xspec (
   // --------------------------------------------------------------------------
 
   logic [10:0] frame_target;
+  logic [10:0] target_now;
   logic [10:0] frame_count;
   logic [10:0] count_now;
   logic        bank_integrate;
@@ -49,16 +50,18 @@ module sbs_xspec (
   logic        frame_first;
   logic        frame_last;
 
-  assign frame_target = (int_frames == 10'd0) ? 11'd1024 : {1'b0, int_frames};
+  // INT_FRAMES is taken when the integration starts
+  assign target_now   = !start ? frame_target : (int_frames == 10'd0) ? 11'd1024 : {1'b0, int_frames};
   assign count_now    = start ? 11'd0 : frame_count;
   assign bank_next    = integration_full ? ~bank_integrate : bank_integrate;
   assign bank_now     = start ? bank_next : bank_integrate;
-  assign admit_now    = in_valid & in_first & integrate & (in_epoch == current_epoch) & (count_now < frame_target);
+  assign admit_now    = in_valid & in_first & integrate & (in_epoch == current_epoch) & (count_now < target_now);
   assign first_now    = (count_now == 11'd0);
-  assign last_now     = ((count_now + 11'd1) == frame_target);
+  assign last_now     = ((count_now + 11'd1) == target_now);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_target     <= 11'd1;
       frame_count      <= '0;
       bank_integrate   <= 1'b0;
       integration_full <= 1'b0;
@@ -79,6 +82,7 @@ module sbs_xspec (
       // the bank that the estimator may be reading.
       if (start) begin
         bank_integrate <= bank_next;
+        frame_target   <= target_now;
       end
 
       if (admit_now && last_now) begin
