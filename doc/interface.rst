@@ -226,9 +226,10 @@ only after a cycle with the strobe low.
 
 An access crosses into the clk_smp domain through a four-phase handshake:
 
-1. After byte 7 of an addressed packet, if ready (synchronised) is 1 and the
+1. With byte 8 of an addressed packet, if ready (synchronised) is 1 and the
    synchronised acknowledge is 0, u_ring loads its held address, data and
-   command registers and raises req.
+   command registers and raises req. A packet cut short before byte 8 is
+   therefore not performed, and one of nine bytes or more is.
 2. The clk_smp side sees the synchronised req rise, executes the access once,
    loads its held read data and status registers and raises ack.
 3. u_ring sees the synchronised ack, takes the result and drops req.
@@ -246,8 +247,12 @@ Byte 15 leaves the addressed node ten clk_ring cycles after byte 7 arrives, and
 a handshake takes about 5 clk_ring cycles. If step 3 has not been reached when
 byte 15 is sent, the node answers TIMEOUT, completes the handshake in the
 background and drops its result. Until it is idle again it answers BUSY to any
-addressed packet. With clk_smp running at 140 MHz a TIMEOUT occurs only if
-clk_smp stops.
+addressed packet. A packet cut short after byte 8 also leaves the handshake to
+finish in the background. At the rated clocks a later addressed packet is
+answered BUSY if its byte 0 arrives at most 5 clk_ring cycles after the cut
+packet's byte 8 (6 cycles when the cut access is a table access), and the cut
+access no longer makes it BUSY if it arrives later. With clk_smp running at
+140 MHz a TIMEOUT occurs only if clk_smp stops.
 
 ======================
 7. Concurrent Requests
@@ -294,8 +299,8 @@ the count is 0.
 
 When the loop is open, each DELAY write loads its value at the next frame start
 of the FIR, even if the value equals the delay in effect. A DELAY write while a
-load is pending is kept and loaded after the pending load has been applied, and
-later writes replace the kept value. Only the last is loaded. In STANDBY, where
+load is pending is kept and loaded at the FIR frame start after the one where
+the pending load was applied, and later writes replace the kept value. Only the last is loaded. In STANDBY, where
 the front clock is stopped, a DELAY write is kept and loaded once the front
 clock runs again. When the loop is closed a DELAY write returns OK and is
 ignored. Changes of the loop settings take effect at the points given in
@@ -304,11 +309,12 @@ marseille-sbs Block Specification, section 7.
 DELAY_WINDOW limits only the estimator's loads. A DELAY write with the loop
 open is loaded as written, even outside the window. Once the loop is closed,
 each load is clamped to the window, so a fit whose target lies outside it
-loads the bound nearer to the target. A DELAY_WINDOW write during a FIT is
-accepted at once and read back, and it takes effect at the start of the next
-FIT. Whether a write executed in the cycle in which a FIT starts reaches that
-FIT is free. The cases are listed in marseille-sbs Block Specification,
-section 7.1.
+loads the bound nearer to the target. A DELAY_WINDOW write is accepted at once
+and read back. A FIT takes the window when its estimator starts, 3 to 258
+cycles after STATUS first shows FIT, so a write after that takes effect at
+the next FIT. Whether a write executed in the cycle in which the estimator
+starts reaches that FIT is free. The cases are listed in marseille-sbs Block
+Specification, section 7.1.
 
 7.5 Mode Changes
 ----------------
@@ -316,7 +322,11 @@ section 7.1.
 A MODE write returns OK at once, and the state changes as given in
 marseille-sbs Block Specification, section 6.1. After a write that leaves RUN,
 the state stays RUN until the next frame boundary, and the sample port ignores
-slots from that boundary on. The frames already accepted are still output.
+slots from that boundary on. The frames already accepted are still output, but
+a frame whose Q window reaches slots that were not accepted is output as bad
+(marseille-sbs Block Specification, sections 2.2 and 2.4). The last frame of a
+RUN period is bad when D_int < 8 + C, and the first when D_int > 8 - TAPS/2.
+With the reset delay both are bad, and both count in BAD_FRAMES.
 Coefficient accesses are performed while STATUS shows RUN, and gain accesses
 are refused until it shows HOLD. A MODE write during DRAINING takes effect when
 the drain ends. A frame is either accepted whole or not at all, and a mode
@@ -383,9 +393,10 @@ their length and spacing around the ring.
 7.10 Cross-Spectrum Banks
 -------------------------
 
-The estimator reads the completed bank only after its last write-back, while
-the next integration writes the other bank. The two do not use one bank at the
-same time.
+The estimator reads the completed bank only after its last write-back. The
+next integration starts after the FIT, and after its load and WAIT where the
+fit loads, and writes the other bank. The two do not use one bank at the same
+time.
 
 ====================
 8. Integration Notes

@@ -157,7 +157,7 @@ then pulses load_done.
 --------------
 
 Frame k at the FFT input is bad if any of its 256 slots has v = 0, if it is not
-synced, if a resync cuts it short, or if the next frame starts with a resync. A
+synced, if a resync cuts it short, or if a resync cuts the next frame short. A
 resync therefore spoils both the frame it cuts and the frame before it. The tag
 of a frame is {bad, epoch}, with the epoch in effect at its slot 0. The FFT
 restarts its counters at a resync, and the new frame starts at slot 0.
@@ -347,7 +347,7 @@ bins 1 to 127::
     SW = sum of wk                     (unsigned, 40 bits)
     SE = sum of wk * e                 (signed, 64 bits)
 
-If SW is below THRESHOLD (zero-extended) no delay is loaded and the fit ends
+If SW is 0 or below THRESHOLD (zero-extended) no delay is loaded and the fit ends
 with low weight. Otherwise::
 
     mean       = SE / SW               (truncated toward zero, 16 bits signed)
@@ -509,7 +509,10 @@ tracking and estimator enables may open up to one frame early and close up to
 one frame late. The estimator is started only while its clock runs, and the
 cross-spectrum banks are read only while the tracking clock runs. A region
 stops only after its last frame has drained and its outputs are idle (valid
-low).
+low). A one-cycle pulse that a gated region sends to clk_aon (a bad frame, a
+load applied, an integration or a fit ended) stays high when its clock stops,
+so u_regs and u_power take it only in the cycle after an edge of that
+region's clock, and it counts once.
 
 Of the about 5,600 registers, about 600 are on clk_aon or in the ring domain,
 so about 89% sit behind a clock gate, against the 85% required. Release 2.0
@@ -552,7 +555,8 @@ than count cycles.
 accept is high in RUN from the first frame boundary after the state became RUN,
 and the slot at that boundary is the first accepted. It falls at the first
 frame boundary after MODE requests another mode, where the state leaves RUN, so
-the last accepted frame is whole.
+the last accepted frame is whole. MODE is taken at that boundary, so a write of
+RUN before it keeps RUN.
 
 6.3 Table Access
 ----------------
@@ -616,19 +620,30 @@ WAIT       0     no work                                                        
 =========  ====  =============================================================  ==============================================================
 
 Code 0 also means idle, when the loop is open or the state is not RUN. M is
-INT_FRAMES (1 to 1,024, 0 meaning 1,024). INTEGRATE starts at the first
-admitted frame and counts admitted frames only, so frames that left the FIR
-before a load never enter an estimate. A new epoch reaches u_xspec about 2.2
-frames after its load, so even with WAIT_FRAMES = 0 a closed loop integrates
-only part of the time. The estimator reads the completed bank only after its
-last write-back, and the next integration uses the other bank.
+INT_FRAMES (1 to 1,024, 0 meaning 1,024). INTEGRATE starts at a frame boundary
+of the always-on tracker at which no DELAY load is pending, requested or in
+progress, and it counts admitted frames only, so frames that left the FIR
+before a load never enter an estimate. The first frame is admitted after that
+boundary. A new epoch reaches u_xspec about 2.2 frames after its load, so even
+with WAIT_FRAMES = 0 a closed loop integrates only part of the time. The
+estimator reads the completed bank only after its last write-back, and the next
+integration uses the other bank.
 
-INT_FRAMES is taken at the start of each integration, WAIT_FRAMES at the start
-of each WAIT, and DELAY_WINDOW at the start of each FIT. THRESHOLD is read
-when the FIT has summed its weight, and LOOP_SHIFT when it forms the
-correction, about 4,500 cycles after the start, so a write during a FIT can
-still reach that FIT. They should be written while the loop is open or in
-WAIT.
+INT_FRAMES is taken at the frame boundary at which INTEGRATE starts (where
+STATUS changes to INTEGRATE), so a write during an integration applies from
+the next one. WAIT_FRAMES is taken at the start of each WAIT, and DELAY_WINDOW
+when the FIT's estimator starts. THRESHOLD is read when the FIT has summed its
+weight, and LOOP_SHIFT when it forms the correction, about 4,500 cycles after
+the estimator starts, so a write during a FIT can still reach that FIT. They
+should be written while the loop is open or in WAIT.
+
+STATUS shows FIT from the cycle after the last write-back of the integration.
+The estimator starts 3 to 258 cycles later, at the next frame boundary at
+which the estimator clock runs (211 cycles later in a steady stream). A fit of
+low weight stores its result and ends 4,468 cycles after the estimator starts,
+and a passing fit 4,504 cycles after it. STATUS therefore shows FIT for 4,471
+to 4,726 cycles for a fit of low weight and for 4,507 to 4,762 cycles for a
+passing fit (4,679 and 4,715 in a steady stream).
 
 With LOOP_SHIFT = 0 a fit corrects the whole measured error in one load, since
 a lag of tau samples gives a correction of 64 tau steps. Each further step of
@@ -636,11 +651,13 @@ LOOP_SHIFT halves the fraction corrected.
 
 The loop stops when LOOP_CTRL.closed is cleared or the state leaves RUN.
 INTEGRATE and WAIT then end at once and the partial integration is dropped. A
-FIT in progress completes and updates the status registers but loads nothing,
-and a load already handed to u_fir is applied. When the loop is open the delay
-comes from the DELAY register, and each DELAY write loads it at the next frame
-start of the FIR. A closed loop starts with INTEGRATE once any pending load has
-been applied.
+FIT that has begun always completes, also when its estimator has not started
+yet, and updates LOOP_WEIGHT, LOOP_MEAN and STATUS bits 2 and 6. It loads
+nothing if the loop stopped at any time after the FIT began, even when the loop
+runs again before the FIT ends. A load already handed to u_fir is applied. When
+the loop is open the delay comes from the DELAY register, and each DELAY write
+loads it at the next frame start of the FIR. A closed loop starts with
+INTEGRATE once any pending load has been applied.
 
 7.1 Delay Window
 ----------------
@@ -661,7 +678,7 @@ lower <= target <= upper                        target is loaded, STATUS bit 6 u
 lower <= upper, target outside the window       the bound nearer to target is loaded, STATUS bit 6 set, the load counts in LOAD_COUNT
 lower > upper, fit passes THRESHOLD             nothing is loaded, STATUS bit 6 set, LOOP_MEAN updated, next phase WAIT
 fit with low weight                             nothing is loaded, window not compared, STATUS bit 6 unchanged
-DELAY_WINDOW written during a FIT               the FIT uses the window taken at its start, the next FIT the new one
+DELAY_WINDOW written during a FIT               the FIT uses the window taken when its estimator starts, the next FIT the new one
 loop opened during a FIT that is limited        the FIT completes, sets STATUS bit 6 and loads nothing
 DELAY written with the loop open                loaded as written, even outside the window
 delay outside the window when the loop closes   each later load is clamped, and a target inside the window is loaded as it is

@@ -57,7 +57,7 @@ release.
 | Testbench runs passing | 12 of 12 | 12 of 12 (bench 17 of 17 items) | final-20, bench | 12 of 12 |
 | Mutants caught, all modules and control | 85% and 70% | 90.0% and 90.0% | final-20, mutants | 90.0% and 90.0% |
 | Line and branch coverage | 90% | 99.3% and 98.9% | final-20, coverage | 99.3% and 98.9% |
-| Synthesised cells (logic, without ABC buffers) | 1.5 x plan | 60,465 logic, 68,408 synthesised; size passes | final-20, size | 60,465 and 68,408 |
+| Synthesised cells (logic, without ABC buffers) | 99,000 (1.5 x the cells setting of 66,000) | 60,465 logic, 68,408 synthesised; size passes | final-20, size | 60,465 and 68,408 |
 | Outline | 2,097.90 x 1,398.60 um | the same (goals pass) | final-20, goals | the same |
 | Power on the workload, typical | 78.0 mW | **79.74 mW** (clock 26.31 mW): fails | final-20, goals | 72.30 mW |
 | Setup WNS, slow, func | 0 | +0.452 ns, no ECO round | final-20, slack | +0.113 ns after two ECO rounds |
