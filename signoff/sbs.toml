@@ -54,6 +54,17 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tb/sbs_sram_models.sv"]
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+# Directed runs of the loop schedule and BAD_FRAMES. Run test=overlap is left
+# out while the loop phases run strictly in turn (signoff/pending), because
+# coverage and mutants stop at a run that fails.
+[[extra_bench]]
+top      = "sbs_loop_tb"
+files    = ["tb/sbs_loop_tb.sv"]
+plusargs = ["+test=loop_start", "+test=loop_stop", "+test=int_frames", "+test=standby"]
+
+# ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
 # Chain ends are live clk_smp paths in func once the chains are stitched, so
