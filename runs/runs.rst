@@ -83,6 +83,13 @@ cts22       c8322b3\*     clock tree          \-      \-      \-      \-        
 pdn22       c8322b3\*     floorplan           \-      \-      \-      \-        \-   \-          release_2.rst
 cts23       aecc65e       global route        +0.127  0       +0.101  0         \-   \-          release_2.rst
 final-21    c8322b3       whole, --record     +0.442  0       -0.010  0         0    \-          release_2.rst
+rel22       00c8f00       stopped in routing  \-      \-      \-      \-        \-   \-          loop_repairs.rst
+b1, b2      trial RTL     bench               \-      \-      \-      \-        \-   \-          loop_repairs.rst
+fn01        04c41ea\*     sign-off, function  \-      \-      \-      \-        \-   \-          loop_repairs.rst
+base-22     3b3680e       whole, --record     +0.531  0       +0.042  0         0    \-          loop_repairs.rst
+eco-22      3b3680e       ECO, GDS            +0.514  0       +0.089  \-        0    \-          loop_repairs.rst
+final-22    7a26d37       ECO, --record       +0.514  0       +0.089  \-        0    1,169,900   loop_repairs.rst
+release-5   d85497e       ECO, --release      +0.514  0       +0.089  \-        0    1,169,900   loop_repairs.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
@@ -174,3 +181,14 @@ DRC. eco-t14 is the timing round on eco-f13 with the clock leaves resized,
 with the figures of sign-off's probe on it (probe-t14), final-14 the whole
 sign-off run with --record on it (SIGNOFF PASS) and release-4 the release
 run on the same database (runs/eco_window.rst, sections 8 and 9).
+
+rel22 was a whole run of commit 00c8f00, stopped in detailed routing once
+the RTL changed. b1 and b2 are the locked testbench on a trial RTL with an
+integration beside each FIT, which was not kept (fn01 marks a run on the
+uncommitted state of 04c41ea). base-22 is ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean clone of 3b3680e; it failed electrical
+(two SRAM data pins) and was stopped during DRC. eco-22 is ``make eco`` on
+it, final-22 ``make signoff SIGNOFF_VARIANT=base_eco SIGNOFF_FLAGS=--record``
+on eco-22 (SIGNOFF PASS, 30 checks; cell area from the size of the final
+netlist) and release-5 the release run on the same database
+(runs/loop_repairs.rst, section 3).

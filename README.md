@@ -12,70 +12,69 @@ modes (func, shift) and four regional clock gates on a planned trunk.
 
 ![Release 2.0, routed](doc/images/release_2.png)
 
-The picture shows release 2.0's final database (final-20, commit 256d2eb) by unit: SRAMs in
+The picture shows release 2.0's final database (final-22, the ECO round
+eco-22 on the routed base of commit 3b3680e) by unit: SRAMs in
 dark grey, FFT blue, FIR and ingress light blue, reorder and pair light
 green, combiner dark green, cross-spectrum orange, estimator red, control
 grey, and the spare islands in magenta. The cross-spectrum banks lie side by
 side along the south edge, pins up, with u_xspec above them and u_estimator
 above u_xspec.
 
-**Release 2.0 is not signed off, and release 1.2 remains the signed
-release** (section Release 1.2). Release 2.0 is the next base: the delay
-window in the RTL, the cross-spectrum banks facing their logic, timing
-repair after global routing, decoupling cells before detailed routing and
-spare cells for metal-only changes (section Release 2.0). Its first whole
-run, `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
-256d2eb in an empty build folder (run final-20), met setup and hold on the
-routed base without an ECO round (+0.452 ns at slow, +0.022 ns at fast) and
-passed 27 checks, DRC with the kit's extra decks, LVS and IR among them. It
-failed the power goal (79.74 mW against 78 mW) and the rtl check (one
-difference in 64 random runs), and the project's trunk report (insertion
-2.745 ns against 2.7 ns); the hand-off's pin-table check also failed. The second whole run (final-21, commit c8322b3, the trims
-of sg13g2_buf_2) drew 74.92 mW and passed lock, but missed hold by 0.010 ns
-at the gain SRAM's address pins, the rtl check in the same way and the
-trunk report (2.767 ns). It ended in SIGNOFF FAIL with 28 checks passed,
-lock, goals (9 of 9) and DRC with the extra decks among them; scan shift,
-gated share and the four-state simulation passed, and the hand-off failed on
-the pin table and the trunk as final-20's did. The insertion's cause, a clock split buffer fed round an SRAM,
-was found and fixed after final-21 (trial cts23: 2.439 ns at the tree, 21
-trims instead of 797), but not yet routed; the hold margin at the SRAM pins
-and the rtl difference are open (section Status). The misses of the latest
-runs stand in signoff/pending with their causes.
+**Release 2.0 is signed off.** final-22, `make signoff
+SIGNOFF_VARIANT=base_eco SIGNOFF_FLAGS=--record` on the ECO round eco-22 of
+the routed base that `make signoff` built from commit 3b3680e in an empty
+build folder, gave SIGNOFF PASS with 30 checks passed, and release-5,
+`signoff run signoff/sbs.toml -D variant=base_eco --release` on the same
+database (commit d85497e), gave SIGNOFF PASS with 31 checks passed, the
+record among them. Release 2.0 holds the delay window in its RTL, the
+cross-spectrum banks facing their logic, timing repair after global routing,
+decoupling cells before detailed routing, spare cells for metal-only changes
+and the loop and BAD_FRAMES repairs of commit 3b3680e (section Release
+2.0). It meets setup (+0.514 ns at slow) and hold (+0.089 ns at fast) after
+one scripted ECO round, draws 72.20 mW on the workload against 78 mW, and
+passes DRC with the kit's extra decks, LVS and IR. Two targets of the
+requirements are missed and stand in signoff/pending: the clk_smp skew at
+slow is 0.531 ns against 0.5 ns in the project's trunk report (insertion
+2.582 ns), which also fails the hand-off's trunk task, and the RTL does not
+integrate one bank while the estimator reads the other (section Status).
+`make signoff SIGNOFF_VARIANT=base_eco SIGNOFF_FLAGS=--release` rebuilds
+the whole of it from a clean checkout: the flow, sign-off's extraction of the
+base, the ECO round and the sign-off run.
 
 ## Targets and results
 
-Each figure names the run that made it; runs/ holds the records. final-20
-is the whole run with `--record` on release 2.0's routed base (commit
-256d2eb); it ran outside the project folder, so its lock check was not
-applicable, and `signoff lock` in the project gives LOCK PASS. The last
-column gives release 1.2's figure (final-14, commit 69e0d17), the signed
-release.
+Each figure names the run that made it; runs/ holds the records. final-22
+is `make signoff SIGNOFF_VARIANT=base_eco SIGNOFF_FLAGS=--record` in a clone
+of commit 7a26d37 inside the project folder, on the ECO round eco-22
+(`make eco`) of the routed base that `make signoff` built from commit
+3b3680e in an empty build folder (run base-22). The last column gives
+release 1.2's figure (final-14, commit 69e0d17).
 
-| Target | Limit | Release 2.0 (final-20) | Run | Release 1.2 |
+| Target | Limit | Release 2.0 (final-22) | Run | Release 1.2 |
 |---|---|---|---|---|
-| Samples and bins per cycle (sustained workload) | 1.0 | 1.0 and 1.0 | final-20, bench | 1.0 and 1.0 |
-| Testbench runs passing | 12 of 12 | 12 of 12 (bench 17 of 17 items) | final-20, bench | 12 of 12 |
-| Mutants caught, all modules and control | 85% and 70% | 90.0% and 90.0% | final-20, mutants | 90.0% and 90.0% |
-| Line and branch coverage | 90% | 99.3% and 98.9% | final-20, coverage | 99.3% and 98.9% |
-| Synthesised cells (logic, without ABC buffers) | 99,000 (1.5 x the cells setting of 66,000) | 60,465 logic, 68,408 synthesised; size passes | final-20, size | 60,465 and 68,408 |
-| Outline | 2,097.90 x 1,398.60 um | the same (goals pass) | final-20, goals | the same |
-| Power on the workload, typical | 78.0 mW | **79.74 mW** (clock 26.31 mW): fails | final-20, goals | 72.30 mW |
-| Setup WNS, slow, func | 0 | +0.452 ns, no ECO round | final-20, slack | +0.113 ns after two ECO rounds |
-| Hold WNS, fast, func and shift | 0 | +0.022 ns, no ECO round | final-20, slack | +0.092 ns |
-| Clock slew at typical, port skew | 150 ps, 1.2 ns | 136.5 ps, 0.217 ns; clocks passes | final-20, clocks | 127.3 ps, 0.139 ns |
-| clk_smp insertion and skew, slow | 2.7 / 0.5 ns | **2.745** / 0.430 ns: fails | final-20, make signoff trunk report | 2.497 / 0.437 ns |
-| clk_smp insertion and skew, fast | 2.7 / 0.5 ns | 1.228 / 0.219 ns | final-20, make signoff trunk report | 1.103 / 0.197 ns |
-| Regional enable slack, slow and fast | positive | 4.188 ns setup, 0.656 ns hold at least | final-20, make signoff trunk report | 4.047 / 0.608 ns |
-| Static IR drop, fed at the chip's TopMetal2 crossings | 3% | 0.133% (1.60 mV) | final-20, ir | 0.122% |
-| RTL match, equivalence, gate-level simulation | pass | **rtl 6 of 7** (1 difference in 64 random runs), equiv 6 of 6, gatesim 24 of 24 | final-20 | 7 of 7, 6 of 6, 24 of 24 |
-| Routing | no open, Metal5 at most | 0 router violations, 2,783,726 um, none on TopMetal1 | final-20, routing | 0, 2,774,739 um |
-| LVS | clean | 13 of 13 | final-20, lvs | 13 of 13 |
-| DRC, main and extra decks | 0 markers | 0 (3 of 3 items, 3,438 s) | final-20, drc | 0 |
-| Slew, capacitance and fanout | Liberty limits, fanout 8 | all pins within; electrical passes | final-20, electrical | the same |
-| Registers behind clock gates | 85% | 94.3% (7,928 of 8,403), 94.4% without the 63 spare flops | final-20, make gated-share | 94.3% |
-| Scan shift through all 8 chains | pass | pass, 0 errors, chains 1,042 to 1,043 | final-20, make scan-sim | pass |
-| Four-state reset simulation | pass | pass | final-20, make xcheck | pass |
-| Hand-off views | pass | **pin table fails** (extra supply stubs, fixed in the flow since), trunk fails as above | final-20, make handoff | pass |
+| Samples and bins per cycle (sustained workload) | 1.0 | 1.0 and 1.0 | final-22, bench | 1.0 and 1.0 |
+| Testbench runs passing | 12 of 12 | 12 of 12 (bench 17 of 17 items), and the 4 runs of tb/sbs_loop_tb.sv in coverage and mutants | final-22, bench, coverage | 12 of 12 |
+| Mutants caught, all modules and control | 85% and 70% | 90.0% and 90.0% (the design's bench alone: 90.0% of all) | final-22, mutants | 90.0% and 90.0% |
+| Line and branch coverage | 90% | 99.57% and 99.03% (the design's bench alone: 99.5% and 98.9%) | final-22, coverage | 99.3% and 98.9% |
+| Synthesised cells (logic, without ABC buffers) | 99,000 (1.5 x the cells setting of 66,000) | 60,634 logic, 68,596 synthesised; size passes | final-22, size | 60,465 and 68,408 |
+| Outline | 2,097.90 x 1,398.60 um | the same (goals pass) | final-22, goals | the same |
+| Power on the workload, typical | 78.0 mW | 72.20 mW (clock buffers 18.72 mW) | final-22, power | 72.30 mW |
+| Setup WNS, slow, func | 0 | +0.514 ns after one ECO round (+0.531 ns on the routed base) | final-22, slack | +0.113 ns after two ECO rounds |
+| Hold WNS, fast, func and shift | 0 | +0.089 ns (+0.042 ns on the routed base) | final-22, slack | +0.092 ns |
+| Clock slew at typical, port skew | 150 ps, 1.2 ns | 90.5 ps, 0.203 ns; clocks passes | final-22, clocks | 127.3 ps, 0.139 ns |
+| clk_smp insertion and skew, slow | 2.7 / 0.5 ns | 2.582 / **0.531** ns: skew fails (TRUNK FAIL) | final-22, make signoff trunk report | 2.497 / 0.437 ns |
+| clk_smp insertion and skew, fast | 2.7 / 0.5 ns | 1.160 / 0.260 ns | final-22, make signoff trunk report | 1.103 / 0.197 ns |
+| Regional enable slack, slow and fast | positive | 4.342 ns setup, 0.685 ns hold at least | final-22, make signoff trunk report | 4.047 / 0.608 ns |
+| Static IR drop, fed at the chip's TopMetal2 crossings | 3% | 0.140% (1.68 mV) | final-22, ir | 0.122% |
+| RTL match, equivalence, gate-level simulation | pass | rtl 7 of 7 (no difference in 64 random runs), equiv 6 of 6, gatesim 24 of 24 | final-22 | 7 of 7, 6 of 6, 24 of 24 |
+| Routing | no open, Metal5 at most | 0 router violations, 2,783,617 um, none on TopMetal1 | final-22, routing | 0, 2,774,739 um |
+| LVS | clean | 13 of 13 | final-22, lvs | 13 of 13 |
+| DRC, main and extra decks | 0 markers | 0 (3 of 3 items, 2,996 s) | final-22, drc | 0 |
+| Slew, capacitance and fanout | Liberty limits, fanout 8 | all pins within; electrical passes (two SRAM data pins over on the routed base, mended by eco-22) | final-22, electrical | the same |
+| Registers behind clock gates | 85% | 94.3% (7,940 of 8,419), 94.3% without the 64 spare flops (7,880 of 8,355) | final-22, make gated-share | 94.3% |
+| Scan shift through all 8 chains | pass | pass, 0 errors, chains 1,044 to 1,045 | final-22, make scan-sim | pass |
+| Four-state reset simulation | pass | pass (14,259 checks, 0 unknown) | final-22, make xcheck | pass |
+| Hand-off views | pass | **trunk fails** (skew as above); the other 22 of 23 tasks pass, the pin table among them | final-22, make handoff | pass |
 | Utilisation at the start of placement | 54% | 54.18% | fp1 placement, CI floorplan check | 53.91% |
 
 ## Release 2.0
@@ -100,74 +99,81 @@ release 1.x, and changes the following, each for a reason found on release
   their pins for global placement (DR-34).
 * Timing is repaired on global-routing parasitics with 0.20 ns of setup
   margin, and decoupling cells are placed ahead of detailed routing, so that
-  the routed base meets timing without an ECO round (final-20 did; final-21
-  missed hold by 0.010 ns at one SRAM pin). `make signoff` routes
-  the whole block once.
+  the routed base meets timing (final-20, base-22; final-21 missed hold by
+  0.010 ns at one SRAM pin). The flow's hold estimate at SRAM input pins
+  came out 0.11 to 0.16 ns short of sign-off's, so the flow's constraints
+  give the SRAM clock pins 0.20 ns of hold uncertainty instead of 0.05 ns
+  (commit 7183686; base-22 met hold at +0.042 ns). `make signoff` routes
+  the whole block once; `make eco` mends a residue on sign-off's extraction
+  (eco-22: two SRAM data pins whose slew was 0.013 and 0.046 ns over).
+* The loop and BAD_FRAMES repairs of commit 3b3680e (section RTL freeze,
+  run record runs/loop_repairs.rst), with their directed tests in
+  tb/sbs_loop_tb.sv.
 * Spare islands for metal-only changes (flow/spares.tcl, marseille-sbs Block
   Specification, section 11): 40 islands of 15 gates and one to three scan flops
   each, with their own tie cells, over every clock region and the always-on
-  area: 663 spare cells (600 gates, 63 flops) and 240 tie cells, 1.04% of the
-  63,801 placed cells (final-20). Their pitch keeps a rewired net within a
-  tenth of the clk_smp period at slow.
+  area: 664 spare cells (600 gates, 64 flops) and 240 tie cells in base-22
+  (663 with 63 flops in final-20, 1.04% of its 63,801 placed cells). Their
+  pitch keeps a rewired net within a tenth of the clk_smp period at slow.
 
-The base flow, stage by stage (final-20), is listed below. WNS and TNS
-are setup at slow in func mode, hold is at fast; the placement, clock tree
-and global routing figures are the flow's own estimates, and the last two
-rows sign-off's extraction.
+The flow of final-22, stage by stage, is listed below. WNS and TNS are setup
+at slow in func mode, hold is at fast; the placement, clock tree and global
+routing figures are the flow's own estimates (flow/correlation.tcl for setup,
+the repair logs for hold), and the last rows sign-off's extraction.
 
 | Stage | Parasitics | WNS (ns) | TNS (ns) | Hold (ns) | Overflow | Router violations | Instances |
 |---|---|---|---|---|---|---|---|
-| placement | placement estimate, ideal clocks | +0.455 | 0 | \- | \- | \- | 74,526 |
-| clock tree, after repair | placement estimate | +0.126 | 0 | +0.100 (flow) | \- | \- | 77,766 |
-| global routing, after repair and decaps | global-routing estimate | +0.180 | 0 | +0.100 (flow) | 0 | \- | 148,387 |
-| detailed routing | \- | \- | \- | \- | \- | 0 (33 min) | \- |
-| sign-off's extraction, slow | sign-off, func | +0.452 | 0 | +0.174 | \- | \- | 236,530 with fill |
-| sign-off's extraction, fast | sign-off, func and shift | +2.771 | 0 | +0.022 | \- | \- | \- |
+| placement | placement estimate, ideal clocks | +0.007 | 0 | \- | \- | \- | 74,616 |
+| clock tree, after repair | placement estimate | +0.167 | 0 | +0.100 (flow) | \- | \- | 77,114 |
+| global routing, after repair and decaps | global-routing estimate | +0.132 | 0 | +0.100 (flow) | 0 | \- | 148,337 |
+| detailed routing | \- | \- | \- | \- | \- | 0 (30 min) | 236,394 with fill |
+| routed base at sign-off (base-22) | sign-off, func and shift | +0.531 | 0 | +0.042 | \- | \- | \- |
+| ECO round (eco-22), at sign-off (final-22) | sign-off, func and shift | +0.514 | 0 | +0.089 | \- | 0 | 236,391 |
 
-The setup figures of the first three rows are flow/correlation.tcl's at slow
-in func mode, the hold figures there the flow's own repair log at fast.
-Global routing includes 70,402 decoupling cells (2.31 nF on each rail) and
-17 antenna diodes. Setup at sign-off is 0.27 ns better than at global routing,
-while hold at the gain SRAM's address pins is 0.08 ns worse than the flow's
-margin of 0.10 ns (the trial fp1 missed there by 0.064 ns).
+The clock tree's repair inserted 763 hold buffers and global routing's 21
+setup and 94 hold buffers; global routing includes 71,069 decoupling cells
+(2.336 nF on each rail) and 33 antenna diodes. The trunk balancing put the
+front branch's latest leaf at 2.376 ns (2.676 ns on final-20) and needed 12
+delay buffers on the other branches and 11 trims ahead of early leaves (661
+on final-20). The ECO round inserted 8
+buffers on 22 nets against slew, sized 81 buffers on SRAM inputs up to
+sg13g2_buf_4 and inserted 137 hold buffers, then routed every signal net
+again from its guides.
 
 Spare flops are scan flops (sg13g2_sdfrbpq_1) on a leaf of their region's
 tree, with D, SCD and SCE tied low and RESET_B tied high. They are not on any
 scan chain: a change that takes one into use then leaves the eight chains and
-their patterns as they are. By region, final-20 has 31 spare flops on the
-front tree, 14 on the spectral, 8 on the tracking, 6 on the estimator and 4
+their patterns as they are. By region, final-22 has 31 spare flops on the
+front tree, 15 on the spectral, 8 on the tracking, 6 on the estimator and 4
 on the always-on tree. They are given to the tree builder with the
 rest of their region's sinks. A trial that joined them to the nearest leaf
 after the tree instead (cts22) left the front branch's latest leaf where it
-was and the placed database with unclocked flops, so it was not kept. Their power, clock pins and area are counted in
-every figure above; without them the gated share is 94.4% (7,869 of 8,340)
-and their power on the workload is 0.29 mW with the tie cells.
+was and the placed database with unclocked flops, so it was not kept. Their
+power, clock pins and area are counted in every figure above; without them
+the gated share is 94.3% (7,880 of 8,355, final-22), and on final-20 they
+drew 0.29 mW on the workload with their tie cells.
 
 ## Power
 
-The power of release 2.0's first run on the workload, from sign-off's
-per-instance table of final-20 summed by group, is listed below in mW at
-typical beside release 1.2 (final-14, whose groups are those of the power
-check).
+The power of release 2.0 on the workload, from sign-off's per-instance
+table of final-22 summed by group (flow/power_groups.py), is listed below in
+mW at typical beside final-20 and release 1.2 (final-14, whose groups are
+those of the power check).
 
-| Group | 2.0 instances | 2.0 (final-20) | 1.2 (final-14) |
-|---|---|---|---|
-| Clock buffers of the trunk and the leaf trees | 1,698 | 19.77 | 19.06 (all clock) |
-| Trim buffers ahead of early leaves (sg13g2_buf_8) | 661 | 6.48 | \- |
-| Flip-flops and the lock-up latch | 8,340 | 39.92 | 39.89 |
-| SRAMs | 7 | 10.44 | 10.44 |
-| Spare cells and their tie cells | 903 | 0.29 | \- |
-| Logic, data buffers, hold delays, ties, diodes, fill, decaps, clock gates | 224,921 | 2.84 | 2.90 |
-| Total | | 79.74 | 72.30 |
+| Group | 2.0 instances (final-22) | 2.0 (final-22) | 2.0 (final-20) | 1.2 (final-14) |
+|---|---|---|---|---|
+| Clock buffers and inverters, trims included | 1,735 | 18.72 | 26.25 | 19.06 (all clock) |
+| Clock gates | 22 | 0.05 | \- | \- |
+| Flip-flops, spare flops and the lock-up latch | 8,419 | 40.21 | 39.92 | 39.89 |
+| SRAMs | 7 | 10.44 | 10.44 | 10.44 |
+| The rest: logic, data buffers, hold delays, ties, diodes, fill, decaps, spare gates | 226,208 | 2.78 | 3.13 | 2.90 |
+| Total | 236,391 | 72.20 | 79.74 | 72.30 |
 
-The clock tree's branches are all padded to the front branch's latest leaf,
-which reads 2.69 ns after the tree against 2.35 ns on release 1.1, and 661
-trim buffers then lift the early leaves to within 0.30 ns of it. Those trims
-cost 6.48 mW and put the workload 1.74 mW over the goal. The trims are now
-sg13g2_buf_2 (commit c8322b3, run final-21). final-21 placed 797 trims of sg13g2_buf_2, which drew 2.52
-mW, and the workload read 74.92 mW (clock buffers 18.92 mW, flip-flops 39.91
-mW, SRAMs 10.44 mW, spare cells 0.29 mW, the rest 2.84 mW), within the
-goal.
+final-20's branches were padded to a front leaf at 2.69 ns with 661 trims of
+sg13g2_buf_8 (6.48 mW); with the split buffer fed from the nearest tree node
+(commit aecc65e) the front leaf is at 2.376 ns after the tree and 11 trims
+are placed, but the skew at slow then reads 0.531 ns after extraction
+(section Status).
 
 The power in each operating state, from sign-off's power check on the
 windows of the testbench taken again for release 2.0 (runs/power_states.rst,
@@ -191,9 +197,15 @@ Closed:
 
 * Release 1.2, the delay window, signed off as a functional ECO on release
   1.1 (final-14 and release-4; section Release 1.2).
+* Release 2.0, signed off by final-22 (SIGNOFF PASS, 30 checks) and
+  release-5 (`--release`, SIGNOFF PASS, 31 checks), with the skew and the
+  integration beside each FIT listed as open below.
 * Release 2.0's RTL: the delay window folded into rtl/, model/ and tb/, so
-  that tb/ equals the locked testbench (LOCK PASS); design, bench, mutants and
-  coverage pass in CI and in final-20.
+  that tb/ equals the locked testbench (LOCK PASS), and the loop and
+  BAD_FRAMES repairs of commit 3b3680e with their directed tests in
+  tb/sbs_loop_tb.sv, each seen to fail on the RTL before the repair (runs
+  loop_start, loop_stop, int_frames, standby). Design, bench, mutants and
+  coverage pass in CI and in final-22.
 * Release 2.0's floorplan: cross-spectrum banks side by side, pins up,
   reviewed before the flow changed (doc/design_review.rst, section 7), with
   the specification's floorplan section and the CI floorplan check following
@@ -201,59 +213,54 @@ Closed:
   negative_checks.rst). The read port to u_estimator fell from 19,531 to
   3,654 um of HPWL, and each of u_xspec and u_estimator sits in one area
   without fences (80% and 93% of its area in one group of bins).
-* A base flow that routes once and reaches sign-off without an ECO round:
-  repair on global-routing parasitics, decaps before detailed routing
-  (final-20: +0.452 ns setup, +0.022 ns hold, 0 router violations; final-21
-  missed hold by 0.010 ns at one SRAM pin, listed under open).
+* A base flow that routes once: repair on global-routing parasitics, decaps
+  before detailed routing and a flow hold margin at the SRAM pins (base-22:
+  +0.531 ns setup, +0.042 ns hold, 0 router violations), and one scripted
+  ECO round for a residue on sign-off's extraction (eco-22).
+* The clock insertion: the split buffer at the stage-1 delay is fed from the
+  tree node nearest it, the front branch's latest leaf reads 2.376 ns after
+  the tree, 11 trims instead of 661, and insertion at slow reads 2.582 ns
+  (final-22); the skew is open.
 * Spare islands (flow/spares.tcl, specification section 11), off the scan
   chains, with tie nets of at most 8 loads and their flops on leaves of their
   region's tree.
-* DRC with the kit's main and extra decks, LVS, IR drop, routing, antennas,
-  clocks, electrical, crossings, equivalence and gate-level simulation on
-  release 2.0's first routed base (final-20).
 * Specification, interface, integration notes and design review (doc/);
-  bit-exact model and its tests (model/); the testbench of 12 runs (tb/).
+  bit-exact model and its tests (model/); the testbench of 12 runs and the
+  directed testbench (tb/).
 * Own checks, each seen to fail on a bad input (`make negative`,
   runs/negative_checks.rst).
 
 Open and known weaknesses:
 
-* Release 2.0 is not signed off. final-20 failed the power goal (79.74 mW
-  against 78 mW), the rtl check's random runs (one difference at
-  u_fft.write_data_q[1] in cycle 18,552 of one of 64 runs, cause not found;
-  equivalence with the synthesised netlist and the testbench on the netlist
-  pass), the trunk report (insertion 2.745 ns against 2.7 ns) and the
-  hand-off's pin-table check (two TopMetal1 supply stubs per net in the gap
-  and the notch beside the banks became supply pins). final-21 met the power
-  goal (74.92 mW) but missed hold by 0.010 ns at the gain SRAM's address pins,
-  and the rtl check and the trunk report (2.767 ns) as final-20 did.
-  signoff/pending lists what the latest runs missed.
-* The clock insertion and the trims: the front branch's latest leaves read
-  2.59 to 2.65 ns after the tree (2.35 ns on release 1.1) and every other
-  branch was padded to them. They lie in the pocket between the coefficient
-  table and the stage-1 delay, behind the split buffer at the stage-1
-  delay's east end, which the tree had fed from x 207 um below the SRAM
-  (flow/leaf_arrival.tcl on final-21's tree). The split buffer is now fed
-  from the tree node nearest it (commit aecc65e). Trial cts23 on final-21's
-  placement: the front branch's latest leaf 2.412 ns, 21 trims instead of
-  797, and the trunk report at the tree 2.439 ns insertion and 0.390 ns skew
-  at slow (TRUNK PASS; final-20 read 2.745 ns at sign-off); its global
-  routing with repair read +0.127 ns setup, +0.101 ns hold and 0 overflow.
-  It has not been routed in detail or signed off.
-* Fixes committed after final-20 and not yet through a whole run together:
-  trim buffers of sg13g2_buf_2 (c8322b3, run final-21: 74.92 mW), rows
-  under 40 um cut (trial pdn22: 28 supply straps per net again) and the
-  split buffer's feed (trial cts23). The next whole run, `make signoff
-  SIGNOFF_FLAGS=--record` from a clean checkout, is the next step, then
-  `--release`.
-* Hold at the gain SRAM's address pins: +0.022 ns on final-20 and -0.064 ns
-  on the trial fp1, where the flow's repair saw its 0.10 ns margin. The
-  flow's hold estimate at SRAM pins is optimistic by up to 0.16 ns.
-* final-20 ran from a clone outside the project folder, so its lock check
-  was not applicable; `signoff lock` in the project passes. No release run
-  (`--release`) was made on release 2.0.
-* The power by group and by state of release 2.0 was measured on final-20,
-  which does not meet the power goal.
+* The clk_smp skew at slow is 0.531 ns against 0.5 ns in the project's trunk
+  report on final-22 (insertion 2.582 ns; 0.260 ns at fast), and the
+  hand-off's trunk task fails with it. At the tree the balancing saw the
+  leaves inside its window and placed 11 trims; after extraction the
+  spectral branch's earliest leaf (2.051 ns) lies 0.531 ns below the front
+  branch's latest (2.582 ns). A narrower window for the trims at the tree,
+  or a trim round on sign-off's extraction, was not tried.
+* An integration beside each FIT is not in the RTL. The requirements ask
+  that one cross-spectrum bank integrates while the other is read, but the
+  loop runs INTEGRATE, FIT, LOAD and WAIT strictly in turn, so with
+  INT_FRAMES = 1 consecutive fits take frames about 20 apart. A trial RTL
+  with the two working side by side passed the directed run overlap but
+  failed three runs of the locked testbench, whose bank check counts every
+  write since a bank's last fit and whose fit detection waits for STATUS to
+  leave FIT between fits (runs/loop_repairs.rst, section 2). The run
+  overlap stays in tb/sbs_loop_tb.sv as a listed miss (signoff/pending).
+* In the locked testbench, the DELAY_WINDOW write made during a FIT
+  (loop_fast) can reach that FIT, since a FIT takes the window when its
+  estimator starts, 3 to 258 cycles after STATUS first shows FIT. It passes
+  at every seed tried, but does not hold by construction.
+* The loop runs of tb/sbs_loop_tb.sv were not run at TAPS = 10; the standby
+  run was, in a scratch copy. tb/sbs_loop_tb.sv repeats the hook-up of the
+  design, the clocks, the ring master and the comb source of tb/sbs_tb.sv,
+  since the locked bench can't be split into a shared file.
+* The rtl check's random difference at u_fft.write_data_q[1] (final-20 and
+  final-21) did not occur on base-22 or final-22; its cause was not found.
+* The power by state was measured on final-20 (runs/power_states.rst,
+  section 7), before the loop repairs and the trims' removal; the windows of
+  signoff/sbs_loop.toml were not taken again for the repaired RTL.
 * No metal-only change has been tried on the spare cells. The estimator
   and always-on regions have 6 and 4 spare flops, and clk_ring none.
 * The density rules were not run: the block has no metal fill, which is left
@@ -362,34 +369,39 @@ item alone.
 
 ## Size
 
-The first plan counted about 33,000 cells. Synthesis of release 2.0's RTL at
-TAPS = 6 gives 68,408 cells (60,465 without ABC's buffers, final-20), which the size check passes. The units of the
-synthesis are listed below (runs/synth_taps.rst has the derivation).
+The first plan counted about 33,000 cells. Synthesis of release 2.0's RTL
+(commit 3b3680e) at TAPS = 6 gives 68,596 cells (60,634 without ABC's
+buffers, final-22), which the size check passes. The units of the synthesis
+are listed below (runs/synth_taps.rst has the derivation).
 
 | Unit | Cells | Registers |
 |---|---|---|
-| u_fft | 33,504 | 4,664 |
-| u_combiner | 10,819 | 816 |
-| u_xspec | 7,103 | 521 |
+| u_fft | 33,530 | 4,664 |
+| u_combiner | 10,902 | 816 |
+| u_xspec | 7,165 | 532 |
 | u_estimator | 6,957 | 684 |
-| u_fir | 5,668 | 559 |
-| u_regs | 1,347 | 210 |
+| u_fir | 5,672 | 559 |
+| u_regs | 1,338 | 210 |
 | u_reorder | 823 | 259 |
 | u_ingress | 642 | 251 |
-| u_ring | 540 | 112 |
+| u_ring | 546 | 112 |
 | u_pair | 506 | 115 |
-| u_power | 414 | 75 |
+| u_power | 414 | 76 |
 
 ## RTL freeze
 
 The RTL was frozen at commit 7cc21b9 for releases 1.0 and 1.1, and release
-1.2 changed it by patch only. Release 2.0 changes it once, for the reason
-below, and its RTL is frozen at commit a59ed8d. A later change needs a
+1.2 changed it by patch only. Release 2.0 changes it twice, for the reasons
+below, and its RTL is frozen at commit 3b3680e. A later change needs a
 reason from a report, a review or a failing test.
 
 | Commit | Change | Reason |
 |---|---|---|
 | a59ed8d | DELAY_WINDOW (0x000C) and STATUS bit 6 in u_regs, the window comparison in u_estimator, from release 1.2's RTL patch as it was signed off | release 1.2's function (doc/design_review.rst, section 6); the comparison form is proved against 18-bit sums by `make window-proof` |
+| 3b3680e | u_power: INTEGRATE starts only with no DELAY load pending or in progress | two loads at consecutive FIR frame starts let a frame of the old delay into the first fit (tb/sbs_loop_tb.sv, run loop_start) |
+| 3b3680e | u_power: a FIT that has begun always starts its estimator and completes, and loads only if the loop ran throughout | a FIT stopped and run again still loaded, and a FIT stopped before its estimator started ended without a report (run loop_stop) |
+| 3b3680e | u_xspec: INT_FRAMES registered when the integration starts | a write during an integration changed its length, and a lower value stalled the loop (run int_frames) |
+| 3b3680e | sbs_top: pulses of the front, tracking and estimator regions taken only in the cycle after an edge of their clock | a bad-frame pulse held by the stopped front clock counted BAD_FRAMES in every STANDBY cycle (run standby) |
 
 The outline stays that of the frozen netlist of release 1.0 (TAPS = 6), which
 flow/floorplan.py now takes as given. Release 2.0's netlist fills it to 54.18%
@@ -417,7 +429,9 @@ The test command is:
     ./.ci/run
 
 It runs the model's tests, checks that the committed vectors are what the
-model writes, runs `signoff run signoff/sbs.toml --only lock,design,bench,mutants,coverage`,
+model writes, runs `signoff run signoff/sbs.toml --only lock,design,bench,mutants,coverage`
+(coverage and mutants also run the directed testbench tb/sbs_loop_tb.sv,
+which signoff/sbs.toml names as an extra bench),
 proves the estimator's window comparisons equal to the sums that they stand
 for (`make window-proof`), takes the design through synthesis, floorplan and
 placement (`make place`, which also runs the floorplan and grid checks), and
@@ -443,6 +457,7 @@ Other targets:
 | `openroad -python -exit flow/bank_nets.py ODB` | wire length of the cross-spectrum banks' nets and of the read port |
 | `SBS_CORR_ODB=... SBS_CORR_PARASITICS=... openroad -exit flow/correlation.tcl` | setup slack of one stage at slow, with the banks' paths when SBS_CORR_BANKS=1 |
 | `make scan-sim` | shift through every scan chain of the stitched netlist |
+| `signoff run signoff/sbs_overlap.toml --only coverage` | the directed run of an integration beside each FIT, which fails (signoff/pending) |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `python3 model/gen_vectors.py` | regenerates tests/cases from the model |
 
@@ -460,7 +475,7 @@ Build outputs go to build/, which is never committed.
 |---|---|
 | doc/ | specification, interface and integration notes, design review |
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | the self-checking testbench |
+| tb/ | the self-checking testbench and its SRAM models (locked by sign-off), and the directed testbench of the loop schedule and BAD_FRAMES (sbs_loop_tb.sv) |
 | model/ | bit-exact reference model, its tests and the vector generator |
 | tests/cases/ | vectors written by the model |
 | tests/scan/, tests/xcheck/, tests/proof/ | scan shift and four-state simulations, the window comparisons' proof |
