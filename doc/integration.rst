@@ -559,7 +559,7 @@ its workload power is 0.32 mW higher.
 --------------------------------------
 
 Release 2.0 carries 40 spare islands on a grid of 259.7 x 275.2 um over the
-core, 663 spare cells and 240 tie cells in all (marseille-sbs Block
+core, 664 spare cells and 240 tie cells in all (marseille-sbs Block
 Specification, section 11). Each island holds 15 gates (three nand2_1, two
 nor2_1, inv_1, inv_2, a21oi_1, o21ai_1, nand3_1, xnor2_1, xor2_1, buf_2,
 buf_8 and mux2_1) and one to three spare scan registers (sg13g2_sdfrbpq_1),
@@ -643,12 +643,12 @@ chains in 2,086 cycles with 0 errors.
 9. Open
 =======
 
-Release 2.0's first whole run (final-20) met timing on the routed base
-without an ECO round, but it draws 79.74 mW on the workload against 78 mW,
-its clk_smp insertion is 2.745 ns at slow against 2.7 ns, and two supply
-stubs per net became pins; its views are not delivered. The pins, pin order,
-outline and supply straps of release 2.0 are those of release 1.2 once the
-stubs are gone (trial pdn22).
+Release 2.0 is signed off on final-22 (SIGNOFF PASS) and release-5 (the
+release run): 72.20 mW on the workload, setup +0.514 ns and hold +0.089 ns
+after one ECO round. Its pins, pin order, outline and 28 supply straps per
+net are those of release 1.2, and the hand-off's pin table passes. Its clk_smp
+skew at slow is 0.531 ns against the 0.5 ns of the trunk report (insertion
+2.582 ns), so the hand-off's trunk task fails.
 
 The whole run final-14 on release 1.2 gives SIGNOFF PASS with the kit's extra
 DRC decks (0 markers), the drop fed at the TopMetal2 crossings, the power

@@ -1049,21 +1049,22 @@ the island point, first in the gaps left by global placement within 40 um and
 then over movable cells, and they keep 10 um from the core edge.
 
 The counts follow the placement of each build. The placement of release 2.0
-(run final-20) has 40 islands and the spare registers listed below.
+(run final-22) has 40 islands and the spare registers listed below.
 
 =========  ===============
 Region     Spare registers
 =========  ===============
 front      31
-spectral   14
+spectral   15
 tracking   8
 estimator  6
 always-on  4
-total      63
+total      64
 =========  ===============
 
-The 40 islands hold 663 spare cells (600 gates and 63 registers), 1.04% of
-the 63,801 placed cells, tie cells excluded, with 240 tie cells. They take
+The 40 islands hold 664 spare cells (600 gates and 64 registers), with 240
+tie cells. On final-20 they held 663 (63 registers), 1.04% of its 63,801
+placed cells, tie cells excluded. They take
 about 12,000 um2, 0.42% of the core. On trial fp1 every placed cell lay
 within 281 um of an island. On release 1.1's placement two cells above the
 gain table lay 288.5 um away, because the islands of that row move below the
