@@ -57,9 +57,9 @@ u_regs, u_power  always-on  1,000   register map, table access, modes, loop sche
 u_ring           clk_ring   500     register ring node and handshake to clk_smp
 ===============  =========  ======  ==========================================================================
 
-The synthesis of release 2.0 gives about twice these sizes: u_fft 33,504
-cells, u_combiner 10,819, u_xspec 7,103, u_estimator 6,957, u_fir 5,668 and
-8,339 registers in all.
+The synthesis of release 2.0 gives about twice these sizes: u_fft 33,530
+cells, u_combiner 10,902, u_xspec 7,165, u_estimator 6,957, u_fir 5,672 and
+8,355 placed registers in all, spare registers left out (run final-22).
 
 The register map, the ring protocol and the port timing are specified in
 marseille-sbs Interface. The top level is sbs_top. Its only parameter is TAPS,
@@ -516,8 +516,8 @@ region's clock, and it counts once.
 
 Of the about 5,600 registers, about 600 are on clk_aon or in the ring domain,
 so about 89% sit behind a clock gate, against the 85% required. Release 2.0
-has 8,339 registers, of which 7,869 (94.4%) sit behind a clock gate (run
-final-20, spare registers left out).
+has 8,355 registers, of which 7,880 (94.3%) sit behind a clock gate (run
+final-22, spare registers left out).
 
 ==================
 6. Operating Modes
@@ -846,8 +846,8 @@ die, with a 10.2 um margin              2,097.90 x 1,398.60 um
 
 The outline was frozen with release 1.0 and is kept since, so that the pins
 and pin order stay those of the first tape-out. The floorplan generator now
-takes the 364 rows of that core as given. The synthesis of release 2.0 (60,467
-cells with 8,339 flip-flops) fills it to 54.2% at the start of placement.
+takes the 364 rows of that core as given. The synthesis of release 2.0 (60,634
+logic cells, run final-22) fills it to 54.2% at the start of placement.
 
 10.2 Macros
 -----------
