@@ -164,35 +164,48 @@ module sbs_sram_1p #(
   // --------------------------------------------------------------------------
   // A read-modify-write reads a word and writes it back three edges later.
   // A read with no write-back of its address there is the estimator's, and
-  // the first of them starts a fit, which must find M frames of 128 words.
+  // the first of them starts a fit. A write with no read before it starts
+  // the word's sum, and a merged write adds one frame to it. The fit must
+  // find 128 words written since the bank's last fit, each holding M frames.
+  // An integration dropped after a load may have written the bank before,
+  // as long as the next one writes every word again from its first frame.
+  localparam int WORD_EMPTY = -1;
+  localparam int WORD_STALE = -2;
+
   int     history [8];
+  int     frames_held [DEPTH];
   longint edge_count;
-  longint writes;
-  longint merged;
   bit     fitting;
   int     arm_seen;
 
   initial for (int h = 0; h < 8; h++) history[h] = -1;
+  initial for (int a = 0; a < DEPTH; a++) frames_held[a] = WORD_EMPTY;
 
   always @(posedge clock) begin
     int pending_read;
+    int words;
+    int wrong;
+    int wrong_address;
     if (index == XSPEC_BANK0 || index == XSPEC_BANK1) begin
       if (arm_seen != bank_arm) begin
         arm_seen = bank_arm;
-        writes = 0;
-        merged = 0;
         fitting = 0;
         for (int h = 0; h < 8; h++) history[h] = -1;
+        for (int a = 0; a < DEPTH; a++) frames_held[a] = WORD_EMPTY;
       end
 
       pending_read = history[(edge_count + 5) % 8];
       history[edge_count % 8] = -1;
       if (men && wen) begin
-        writes++;
+        // the first write after a fit starts the bank's next round
+        if (fitting)
+          for (int a = 0; a < DEPTH; a++) frames_held[a] = WORD_EMPTY;
         fitting = 0;
         if (pending_read == int'(address)) begin
-          merged++;
+          frames_held[address] = frames_held[address] > 0 ? frames_held[address] + 1 : WORD_STALE;
           pending_read = -1;
+        end else begin
+          frames_held[address] = 1;
         end
       end else if (men && ren) begin
         history[edge_count % 8] = int'(address);
@@ -201,13 +214,24 @@ module sbs_sram_1p #(
       if (pending_read >= 0 && !fitting) begin
         fitting = 1;
         if (bank_check) begin
-          if (writes != 128 * bank_frames || merged != 128 * (bank_frames - 1))
-            report($sformatf("%s: fit after %0d writes, %0d of them merged, expected %0d frames of 128",
-                             macro_name(index), writes, merged, bank_frames));
+          words = 0;
+          wrong = 0;
+          wrong_address = -1;
+          for (int a = 0; a < DEPTH; a++) begin
+            if (frames_held[a] != WORD_EMPTY) begin
+              words++;
+              if (frames_held[a] != bank_frames) begin
+                wrong++;
+                if (wrong_address < 0) wrong_address = a;
+              end
+            end
+          end
+          if (words != 128 || wrong != 0)
+            report($sformatf("%s: fit finds %0d words written since its last fit, %0d of them not holding %0d frames (first at address %0d, %0d frames, -2 for a sum merged onto a word not started)",
+                             macro_name(index), words, wrong, bank_frames, wrong_address,
+                             wrong_address < 0 ? 0 : frames_held[wrong_address]));
           fits_checked++;
         end
-        writes = 0;
-        merged = 0;
       end
       edge_count++;
     end

@@ -1366,20 +1366,36 @@ module sbs_tb;
     end while (status[5:4] != 2'd2);
   endtask
 
-  // Polls STATUS through the next FIT. Bit 6 changes in the cycle in which
-  // the phase leaves FIT, so every read up to then must show flag_before;
-  // after is the first read with the phase out of FIT.
+  // Polls STATUS through the next FIT; after is the first read past its
+  // end. The FIT ends where the phase leaves FIT or, where the next FIT
+  // follows at once, where bit 2 or bit 6 changes from its value at the
+  // FIT's first read. Bit 6 changes only as a FIT ends, at least 4,471
+  // cycles after STATUS first shows FIT, so every read up to then must show
+  // flag_before.
   task automatic watch_fit(input bit flag_before, output logic [31:0] after);
     logic [31:0] status;
     longint      limit;
+    longint      fit_seen;
     bit          fitting;
+    bit          low_first;
     limit = smp_cycles + 12000;
     fitting = 0;
+    low_first = 0;
+    fit_seen = 0;
     forever begin
       if (smp_cycles > limit) fail("no FIT ended within 12000 cycles");
       reg_read(ADDR_STATUS, status);
-      if (status[5:4] == 2'd2) fitting = 1;
-      else if (fitting) break;
+      if (status[5:4] == 2'd2) begin
+        if (!fitting) begin
+          fitting = 1;
+          fit_seen = smp_cycles;
+          low_first = status[2];
+        end else if ((status[6] != flag_before || status[2] != low_first) && smp_cycles - fit_seen >= 4000) begin
+          break;
+        end
+      end else if (fitting) begin
+        break;
+      end
       if (status[6] != flag_before)
         fail($sformatf("STATUS %08h before the FIT ended, window flag expected %0b", status, flag_before));
     end
@@ -1486,6 +1502,8 @@ module sbs_tb;
     int          fits_ended;
     bit          fitting;
     bit          integrate_after;
+    bit          back_to_back;
+    bit          flag_clear;
     longint      limit;
     longint      fit_cycle;
     open_loop(6000);
@@ -1538,9 +1556,11 @@ module sbs_tb;
     if (delay != 500) fail($sformatf("target 400 from delay 800 with window 500 to 600 loaded %0d, expected 500", delay));
 
     // a window written during a FIT reads back at once and is used from the
-    // next FIT on
+    // next FIT on. The FIT takes the window when its estimator starts, at
+    // most 258 cycles after STATUS first shows FIT.
     reg_read(ADDR_LOAD_COUNT, count);
     wait_fit_phase();
+    wait_smp(260);
     reg_write(ADDR_DELAY_WINDOW, 32'h02BC_012C);
     reg_expect(ADDR_DELAY_WINDOW, 32'hFFFF_FFFF, 32'h02BC_012C);
     reg_read(ADDR_STATUS, status);
@@ -1554,7 +1574,11 @@ module sbs_tb;
     reg_expect(ADDR_STATUS, 32'h40, 32'h0);
 
     // lower above upper: fits pass and load nothing, set bit 6, clear bit 2,
-    // update LOOP_MEAN and go on to the next integration without a LOAD
+    // update LOOP_MEAN and go on to the next integration without a LOAD.
+    // A FIT ends where the phase leaves FIT or, where the next FIT follows
+    // at once, where bit 6, cleared during the FIT, is set again. An
+    // integration after the first fit shows in the phase or, where it runs
+    // beside a FIT, in the next fit judged at the banks.
     open_loop(0);
     comb_for_delay(700.0);
     reg_write(ADDR_DELAY_WINDOW, 32'h00C8_0384);
@@ -1566,20 +1590,38 @@ module sbs_tb;
     fits_ended = 0;
     fitting = 0;
     integrate_after = 0;
+    back_to_back = 0;
+    flag_clear = 1;
+    fit_cycle = 0;
     limit = smp_cycles + 16000;
     while (fits_ended < 2) begin
       if (smp_cycles > limit) fail($sformatf("%0d fits ended with lower above upper", fits_ended));
       reg_read(ADDR_STATUS, status);
       if (status[5:4] == 2'd3) fail($sformatf("phase LOAD with lower above upper, STATUS %08h", status));
-      if (status[5:4] == 2'd2) begin
+      if (status[5:4] == 2'd2 && !fitting) begin
         fitting = 1;
-      end else if (fitting) begin
+        fit_cycle = smp_cycles;
+        if (!flag_clear) begin
+          clear_window_flag();
+          flag_clear = 1;
+        end
+      end else if (status[5:4] == 2'd2 && flag_clear && status[6]) begin
+        if (smp_cycles - fit_cycle < 4000)
+          fail($sformatf("window flag set %0d cycles after STATUS showed FIT, STATUS %08h", smp_cycles - fit_cycle, status));
+        fits_ended++;
+        back_to_back = 1;
+        if (status[2]) fail($sformatf("fit with lower above upper: STATUS %08h", status));
+        fit_cycle = smp_cycles;
+        if (fits_ended < 2) clear_window_flag();
+      end else if (status[5:4] != 2'd2 && fitting) begin
         fitting = 0;
+        flag_clear = 0;
         fits_ended++;
         if (!status[6] || status[2]) fail($sformatf("fit with lower above upper: STATUS %08h", status));
       end
       if (fits_ended > 0 && status[5:4] == 2'd1) integrate_after = 1;
     end
+    if (back_to_back && sbs_sram_pkg::fits_checked - fits_before >= 2) integrate_after = 1;
     if (!integrate_after) fail("no INTEGRATE between fits with lower above upper");
     reg_expect(ADDR_LOAD_COUNT, 32'hFFFF, count);
     reg_expect(ADDR_DELAY, 32'h3FF, 32'(delay_before));
