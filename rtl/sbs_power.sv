@@ -62,13 +62,19 @@ module sbs_power #(
 
   localparam logic [9:0] DRAIN_LAST = 10'(DRAIN_CYCLES - 1);
 
-  typedef enum logic [2:0] {
-    LOOP_IDLE,
-    LOOP_WAIT,
-    LOOP_INTEGRATE,
-    LOOP_FIT,
-    LOOP_LOAD
-  } loop_state_t;
+  typedef enum logic [1:0] {
+    INT_IDLE,
+    INT_WAIT,
+    INT_RUN,
+    INT_FULL
+  } int_state_t;
+
+  typedef enum logic [1:0] {
+    FIT_IDLE,
+    FIT_READY,
+    FIT_RUN,
+    FIT_LOAD
+  } fit_state_t;
 
   // --------------------------------------------------------------------------
   // Always-on frame tracker
@@ -184,24 +190,30 @@ module sbs_power #(
   // --------------------------------------------------------------------------
   // Tracking loop schedule
   // --------------------------------------------------------------------------
-  loop_state_t loop_q;
-  logic [7:0]  wait_q;
-  logic        tracking_req_q;
-  logic        estimator_req_q;
-  logic        fit_running_q;
-  logic        fit_stopped_q;
-  logic        fit_has_load_q;
-  logic [9:0]  fit_delay_q;
-  logic        loop_issued_q;
-  logic        loop_active;
-  logic        want_tracking;
-  logic        want_estimator;
-  logic        loop_issue;
-  logic        open_issue;
-  logic        load_clear;
-  logic        open_pending_q;
-  logic [9:0]  open_delay_q;
-  logic        load_req_q;
+  // One bank integrates while the estimator reads the other, so the
+  // integration and the fit have a state machine each.
+  int_state_t int_q;
+  fit_state_t fit_q;
+  logic [7:0] wait_q;
+  logic       tracking_req_q;
+  logic       estimator_req_q;
+  logic       fit_stopped_q;
+  logic [9:0] fit_delay_q;
+  logic       loop_issued_q;
+  logic       loop_active;
+  logic       load_clear;
+  logic       fit_begin;
+  logic       fit_go;
+  logic       fit_end;
+  logic       fit_loads;
+  logic       int_go;
+  logic       want_tracking;
+  logic       want_estimator;
+  logic       loop_issue;
+  logic       open_issue;
+  logic       open_pending_q;
+  logic [9:0] open_delay_q;
+  logic       load_req_q;
 
   assign loop_active = state_q == STATE_RUN && loop_closed;
 
@@ -209,72 +221,96 @@ module sbs_power #(
   // because the one-bit epoch cannot tell a frame from two loads back.
   assign load_clear = !open_pending_q && !load_req_q && !load_busy;
 
+  // A FIT that has begun always runs to its end, even once the loop stops,
+  // and loads only if the loop ran throughout.
+  assign fit_begin = fit_q == FIT_IDLE && int_q == INT_FULL;
+  assign fit_go    = fit_q == FIT_READY && boundary_edge && estimator_req_q;
+  assign fit_end   = fit_q == FIT_RUN && fit_done;
+  assign fit_loads = fit_end && fit_load && !fit_stopped_q && loop_active;
+
+  // A new integration takes the bank that the estimator does not read, so
+  // it never starts between the begin of a FIT and its estimator's start.
+  assign int_go = boundary_edge && tracking_req_q && loop_active && load_clear && wait_q == 8'd0 && !fit_end &&
+                  (fit_q == FIT_IDLE || fit_q == FIT_RUN || fit_go);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loop_q          <= LOOP_IDLE;
+      int_q           <= INT_IDLE;
+      fit_q           <= FIT_IDLE;
       wait_q          <= 8'd0;
       integrate_start <= 1'b0;
       fit_start       <= 1'b0;
-      fit_running_q   <= 1'b0;
       fit_stopped_q   <= 1'b0;
-      fit_has_load_q  <= 1'b0;
       loop_issued_q   <= 1'b0;
     end else begin
       integrate_start <= 1'b0;
       fit_start       <= 1'b0;
 
-      case (loop_q)
-        LOOP_IDLE: begin
-          if (loop_active) begin
-            loop_q <= LOOP_WAIT;
+      // Integration
+      case (int_q)
+        INT_IDLE: begin
+          if (loop_active && fit_q != FIT_LOAD) begin
+            int_q  <= INT_WAIT;
             wait_q <= 8'd0;
           end
         end
-        LOOP_WAIT: begin
+        INT_WAIT: begin
           if (!loop_active) begin
-            loop_q <= LOOP_IDLE;
+            int_q <= INT_IDLE;
           end else if (boundary_edge && wait_q != 8'd0) begin
             wait_q <= wait_q - 8'd1;
-          end else if (boundary_edge && tracking_req_q && load_clear) begin
-            loop_q          <= LOOP_INTEGRATE;
+          end else if (int_go) begin
+            int_q           <= INT_RUN;
             integrate_start <= 1'b1;
           end
         end
-        LOOP_INTEGRATE: begin
+        INT_RUN: begin
           if (!loop_active) begin
-            loop_q <= LOOP_IDLE;
+            int_q <= INT_IDLE;
           end else if (integrate_done) begin
-            loop_q         <= LOOP_FIT;
-            fit_running_q  <= 1'b0;
-            fit_stopped_q  <= 1'b0;
-            fit_has_load_q <= 1'b0;
+            int_q <= INT_FULL;
           end
         end
-        // A FIT that has begun always runs to its end, even once the loop
-        // stops, and loads only if the loop ran throughout
-        LOOP_FIT: begin
-          if (fit_load) begin
-            fit_has_load_q <= 1'b1;
+        default: begin
+          if (!loop_active) begin
+            int_q <= INT_IDLE;
+          end else if (fit_go && int_go) begin
+            int_q           <= INT_RUN;
+            integrate_start <= 1'b1;
+          end else if (fit_go) begin
+            int_q <= INT_WAIT;
           end
+        end
+      endcase
+
+      // Fit and load. A load drops the integration that runs or waits,
+      // since its frames left the FIR before the load.
+      case (fit_q)
+        FIT_IDLE: begin
+          if (fit_begin) begin
+            fit_q         <= FIT_READY;
+            fit_stopped_q <= !loop_active;
+          end
+        end
+        FIT_READY: begin
           if (!loop_active) begin
             fit_stopped_q <= 1'b1;
           end
-          if (!fit_running_q) begin
-            if (boundary_edge && estimator_req_q) begin
-              fit_running_q <= 1'b1;
-              fit_start     <= 1'b1;
-            end
-          end else if (fit_done) begin
-            fit_running_q <= 1'b0;
-            if (fit_stopped_q || !loop_active) begin
-              loop_q <= LOOP_IDLE;
-            end else if (fit_has_load_q || fit_load) begin
-              loop_q        <= LOOP_LOAD;
-              loop_issued_q <= 1'b0;
-            end else begin
-              loop_q <= LOOP_WAIT;
-              wait_q <= wait_frames;
-            end
+          if (fit_go) begin
+            fit_q     <= FIT_RUN;
+            fit_start <= 1'b1;
+          end
+        end
+        FIT_RUN: begin
+          if (!loop_active) begin
+            fit_stopped_q <= 1'b1;
+          end
+          if (fit_loads) begin
+            fit_q         <= FIT_LOAD;
+            int_q         <= INT_IDLE;
+            loop_issued_q <= 1'b0;
+          end else if (fit_end) begin
+            fit_q <= FIT_IDLE;
           end
         end
         default: begin
@@ -282,10 +318,13 @@ module sbs_power #(
             loop_issued_q <= 1'b1;
           end
           if (!loop_issued_q && !loop_active) begin
-            loop_q <= LOOP_IDLE;
+            fit_q <= FIT_IDLE;
           end else if (loop_issued_q && load_done) begin
-            loop_q <= loop_active ? LOOP_WAIT : LOOP_IDLE;
-            wait_q <= wait_frames;
+            fit_q <= FIT_IDLE;
+            if (loop_active) begin
+              int_q  <= INT_WAIT;
+              wait_q <= wait_frames;
+            end
           end
         end
       endcase
@@ -294,26 +333,31 @@ module sbs_power #(
 
   // New delay from the estimator
   always_ff @(posedge clk) begin
-    if (loop_q == LOOP_FIT && fit_load) begin
+    if (fit_loads) begin
       fit_delay_q <= fit_delay;
     end
   end
 
-  assign loop_state_load = loop_q == LOOP_LOAD;
-  assign integrate       = loop_q == LOOP_INTEGRATE;
+  assign loop_state_load = fit_q == FIT_LOAD;
+  assign integrate       = int_q == INT_RUN;
 
+  // A load outranks a fit, and a fit an integration
   always_comb begin
-    case (loop_q)
-      LOOP_INTEGRATE: loop_phase = 2'd1;
-      LOOP_FIT:       loop_phase = 2'd2;
-      LOOP_LOAD:      loop_phase = 2'd3;
-      default:        loop_phase = 2'd0;
-    endcase
+    if (fit_q == FIT_LOAD) begin
+      loop_phase = 2'd3;
+    end else if (fit_q != FIT_IDLE || int_q == INT_FULL) begin
+      loop_phase = 2'd2;
+    end else if (int_q == INT_RUN) begin
+      loop_phase = 2'd1;
+    end else begin
+      loop_phase = 2'd0;
+    end
   end
 
   // Tracking and estimator enables
-  assign want_tracking  = loop_q == LOOP_INTEGRATE || loop_q == LOOP_FIT || (loop_q == LOOP_WAIT && wait_q == 8'd0 && loop_active);
-  assign want_estimator = loop_q == LOOP_FIT;
+  assign want_tracking  = int_q == INT_RUN || int_q == INT_FULL || (int_q == INT_WAIT && wait_q == 8'd0 && loop_active) ||
+                          fit_q == FIT_READY || fit_q == FIT_RUN;
+  assign want_estimator = fit_begin || fit_q == FIT_READY || fit_q == FIT_RUN;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -593,6 +593,7 @@ module sbs_top #(
     .integrate     (xspec_integrate),
     .int_frames    (reg_int_frames),
     .start         (xspec_start),
+    .read_start    (est_start),
     .admitted      (),
     .done          (xspec_done_pulse),
     .bank_done     (),

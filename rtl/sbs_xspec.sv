@@ -19,6 +19,7 @@ module sbs_xspec (
   input  logic        integrate,
   input  logic [9:0]  int_frames,
   input  logic        start,
+  input  logic        read_start,
   output logic        admitted,
   output logic        done,
   output logic        bank_done,
@@ -39,8 +40,8 @@ module sbs_xspec (
   logic [10:0] frame_count;
   logic [10:0] count_now;
   logic        bank_integrate;
-  logic        integration_full;
-  logic        bank_next;
+  logic        read_bank;
+  logic        read_bank_now;
   logic        bank_now;
   logic        admit_now;
   logic        first_now;
@@ -51,20 +52,20 @@ module sbs_xspec (
   logic        frame_last;
 
   // INT_FRAMES is taken when the integration starts
-  assign target_now   = !start ? frame_target : (int_frames == 10'd0) ? 11'd1024 : {1'b0, int_frames};
-  assign count_now    = start ? 11'd0 : frame_count;
-  assign bank_next    = integration_full ? ~bank_integrate : bank_integrate;
-  assign bank_now     = start ? bank_next : bank_integrate;
-  assign admit_now    = in_valid & in_first & integrate & (in_epoch == current_epoch) & (count_now < target_now);
-  assign first_now    = (count_now == 11'd0);
-  assign last_now     = ((count_now + 11'd1) == target_now);
+  assign target_now    = !start ? frame_target : (int_frames == 10'd0) ? 11'd1024 : {1'b0, int_frames};
+  assign count_now     = start ? 11'd0 : frame_count;
+  assign read_bank_now = read_start ? bank_done : read_bank;
+  assign bank_now      = start ? ~read_bank_now : bank_integrate;
+  assign admit_now     = in_valid & in_first & integrate & (in_epoch == current_epoch) & (count_now < target_now);
+  assign first_now     = (count_now == 11'd0);
+  assign last_now      = ((count_now + 11'd1) == target_now);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_target     <= 11'd1;
       frame_count      <= '0;
       bank_integrate   <= 1'b0;
-      integration_full <= 1'b0;
+      read_bank        <= 1'b1;
       frame_on         <= 1'b0;
       frame_bank       <= 1'b0;
       frame_first      <= 1'b0;
@@ -77,18 +78,12 @@ module sbs_xspec (
         frame_count <= 11'd0;
       end
 
-      // A new integration moves to the other bank only if the previous one
-      // admitted all its frames, so an aborted integration never overwrites
-      // the bank that the estimator may be reading.
+      // The estimator reads the bank completed last when its fit starts,
+      // and a new integration always writes the other bank
+      read_bank <= read_bank_now;
       if (start) begin
-        bank_integrate <= bank_next;
+        bank_integrate <= ~read_bank_now;
         frame_target   <= target_now;
-      end
-
-      if (admit_now && last_now) begin
-        integration_full <= 1'b1;
-      end else if (start) begin
-        integration_full <= 1'b0;
       end
 
       // A frame still in flight from an integration that was dropped must
@@ -324,7 +319,7 @@ module sbs_xspec (
   // A bin is read in cycle 3 and written back in cycle 6, so with one bin
   // every other cycle reads and write-backs fall on alternate cycles. A bin
   // must never follow the previous one by exactly three cycles, or its read
-  // meets a write-back. The retired bank serves estimator reads.
+  // meets a write-back. The bank under fit serves estimator reads.
   logic        read_request;
   logic [63:0] write_word;
   logic        write_hit0;
@@ -351,8 +346,8 @@ module sbs_xspec (
   assign write_hit1 = valid_6 & bank_4;
   assign read_hit0  = read_request & ~bank_2;
   assign read_hit1  = read_request & bank_2;
-  assign est_hit0   = est_rd_en & ~bank_done;
-  assign est_hit1   = est_rd_en & bank_done;
+  assign est_hit0   = est_rd_en & ~read_bank;
+  assign est_hit1   = est_rd_en & read_bank;
 
   assign bank0_men  = write_hit0 | read_hit0 | est_hit0;
   assign bank0_wen  = write_hit0;
@@ -390,6 +385,6 @@ module sbs_xspec (
     bank1_data <= bank1_dout;
   end
 
-  assign est_rd_data = bank_done ? bank1_data : bank0_data;
+  assign est_rd_data = read_bank ? bank1_data : bank0_data;
 
 endmodule

@@ -56,13 +56,11 @@ model = ["tb/sbs_sram_models.sv"]
 # ----------------------------------------------------------------------------
 # Benches
 # ----------------------------------------------------------------------------
-# Directed runs of the loop schedule and BAD_FRAMES. Run test=overlap is left
-# out while the loop phases run strictly in turn (signoff/pending), because
-# coverage and mutants stop at a run that fails.
+# Directed runs of the loop schedule and BAD_FRAMES
 [[extra_bench]]
 top      = "sbs_loop_tb"
 files    = ["tb/sbs_loop_tb.sv"]
-plusargs = ["+test=loop_start", "+test=loop_stop", "+test=int_frames", "+test=standby"]
+plusargs = ["+test=loop_start", "+test=loop_stop", "+test=int_frames", "+test=standby", "+test=overlap"]
 
 # ----------------------------------------------------------------------------
 # Scan ports
