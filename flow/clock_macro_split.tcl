@@ -6,9 +6,15 @@
 # such a load sees more than 0.16 ns at slow (about 130 ps at typical), the
 # loads beyond the SRAM get a buffer of their own at its open end (route-4:
 # 162 ps at typical on u_fir.window_q[4][1], fed from below the stage-1 delay).
+# ::split_slew sets that limit. The tree round sets it to 0, since the
+# placement estimate does not see the way round the SRAM: at base-22's tree,
+# clknet_7_43_0_clk_front_tap showed 0.075 ns at its far loads, after routing
+# 0.216 ns, and the ECO's split then put a buffer stage ahead of 12 front
+# leaves after the branches were balanced (0.25 ns later, skew 0.531 ns).
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set prefix [expr {[info exists ::split_prefix] ? $::split_prefix : "clk_macro"}]
+set limit  [expr {[info exists ::split_slew] ? $::split_slew : 0.16}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -71,7 +77,7 @@ foreach net [$block getNets] {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
     }
-    if {$far eq {} || $worst <= 0.16} {
+    if {$far eq {} || $worst <= $limit} {
       continue
     }
     # An SRAM flush with the core's east edge is passed at its west end

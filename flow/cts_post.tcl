@@ -1,9 +1,11 @@
 # ============================================================================
 # cts_post.tcl  Branch balancing and timing repair after the tree
 # ============================================================================
-# Loads beyond an SRAM get their own buffer before the tree is sized
+# Loads beyond an SRAM get their own buffer before the tree is sized, at any
+# slew, so that the branch balancing below sees the buffer
 set ::split_prefix clk_split
 set ::split_refeed 1
+set ::split_slew   0.0
 source [file dirname [info script]]/clock_macro_split.tcl
 estimate_parasitics -placement
 source [file dirname [info script]]/clock_sizing.tcl
