@@ -14,8 +14,8 @@ FLOORPLAN  = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 REPORTS    = $(WORK_HOME)/reports/ihp-sg13g2/sbs_top/$(FLOW_VARIANT)
 CTS_TCL    = $(addprefix $(ROOT)/flow/,trunk.tcl clock_macro_split.tcl clock_sizing.tcl trunk_balance.tcl ring_balance.tcl cts_post.tcl)
 ROUTE_TCL  = $(addprefix $(ROOT)/flow/,fastroute.tcl global_route_pre.tcl global_route_post.tcl decap.tcl)
-ECO_TCL    = $(addprefix $(ROOT)/flow/,eco.tcl clock_macro_split.tcl)
-REPORT_TCL = $(addprefix $(ROOT)/flow/,eco_balance.tcl trunk_report.tcl clock_power.tcl correlation.tcl layer_rc.tcl regions.tcl \
+ECO_TCL    = $(addprefix $(ROOT)/flow/,eco.tcl clock_macro_split.tcl eco_balance.tcl)
+REPORT_TCL = $(addprefix $(ROOT)/flow/,trunk_report.tcl clock_power.tcl correlation.tcl layer_rc.tcl regions.tcl \
                eco_function.tcl eco_timing.tcl eco_route.tcl)
 SETTINGS   = $(ROOT)/flow/config.mk $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(REPORT_TCL),$(wildcard $(ROOT)/flow/*.tcl)) $(ROOT)/constraints/func.sdc $(ROOT)/constraints/flow.sdc
 

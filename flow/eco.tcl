@@ -54,16 +54,12 @@ foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 
-# Second round only
-if {[info exists ::env(SBS_ECO_BALANCE)]} {
-  source [file join $::eco_dir eco_balance.tcl]
-}
-
 # ----------------------------------------------------------------------------
-# Clock nets round an SRAM
+# Clock nets round an SRAM, then the clk_smp balance
 # ----------------------------------------------------------------------------
 set ::split_prefix clk_macro
 source [file join $::eco_dir clock_macro_split.tcl]
+source [file join $::eco_dir eco_balance.tcl]
 
 repair_design_helper
 

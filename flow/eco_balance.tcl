@@ -1,14 +1,19 @@
 # ============================================================================
-# eco_balance.tcl  clk_smp branch balance on extracted parasitics
+# eco_balance.tcl  clk_smp balance on sign-off's extraction
 # ============================================================================
-# Sourced by eco.tcl in the second ECO round. The tree was balanced on
-# placement estimates, and routing round the SRAMs moved some leaves: route-4
-# spread its clk_smp sinks over 0.576 ns at slow, from 2.022 ns (three
-# tracking registers on upper tree nets) to 2.597 ns (four spectral leaves in
-# the reorder channel). A delay stage of the latest branch is taken out while
-# that narrows the spread, and sinks still more than 0.45 ns ahead of the
-# latest get a buffer of their own.
-set skew_target 0.45
+# Sourced by eco.tcl in every ECO round, after the clock split round the
+# SRAMs. The tree was balanced on placement estimates, and routing moves
+# leaves: base-22's extraction spread its clk_smp sinks over 0.458 ns at slow,
+# where the tree's estimate gave 0.373 ns, since leaves routed round SRAMs
+# came up to 0.13 ns later. Here a delay stage of the latest branch is taken
+# out while that narrows the spread; then each leaf buffer whose sinks come
+# more than skew_target ahead of the latest sink gets sg13g2_buf_2 stages
+# ahead of it, one at a time, while its own latest sink stays below the latest
+# overall; a sink still early after that gets a buffer of its own. The target
+# leaves 0.15 ns of the 0.5 ns limit for the round's rerouting and for the new
+# nets, which have no extracted parasitics here (on base-22's extraction, 39
+# leaves and 53 stages).
+set skew_target 0.35
 set regions     {front spectral tracking estimator always_on}
 set block       [ord::get_db_block]
 
@@ -131,9 +136,78 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Early leaves
+# ----------------------------------------------------------------------------
+# The leaf net of each sink, with its driver; trunk buffers (FIRM) and the
+# regional gates are not leaves
+proc ::balance_leaves {sinks} {
+  global block
+  set leaves [dict create]
+  dict for {region names} $sinks {
+    foreach name $names {
+      set term [[$block findInst [file dirname $name]] findITerm [file tail $name]]
+      dict lappend leaves [[$term getNet] getName] $name
+    }
+  }
+  return $leaves
+}
+
+proc ::balance_times {names} {
+  lsort -real [lmap name $names {::balance_arrival $name}]
+}
+
+lassign [::balance_spread [::balance_windows $sinks]] low high
+utl::info FLW 38 [format "ECO: clk_smp sinks from %.3f to %.3f ns at slow, spread %.3f ns" $low $high [expr {$high - $low}]]
+set trims 0
+set trimmed_leaves 0
+dict for {net_name names} [::balance_leaves $sinks] {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set leaf [$driver getInst]
+  if {![regexp {^sg13g2_buf_} [[$leaf getMaster] getName]] || [$leaf getPlacementStatus] eq "FIRM"} {
+    continue
+  }
+  set times [::balance_times $names]
+  if {[lindex $times 0] >= $high - $skew_target} {
+    continue
+  }
+  lassign [$leaf getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set stages 0
+  while {[lindex $times 0] < $high - $skew_target && $stages < 6} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$leaf getName]/A] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clk_eco_trim_${trims}_buf -net_name clk_eco_trim_$trims
+    set trim [[[$leaf findITerm A] getNet] getFirstOutput]
+    set after [::balance_times $names]
+    # A stage that would bring the leaf's latest sink past the latest overall
+    # is taken out again
+    if {[lindex $after end] > $high - 0.02} {
+      set trim_inst [$trim getInst]
+      set above [[$trim_inst findITerm A] getNet]
+      set below [[$leaf findITerm A] getNet]
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $above
+      odb::dbInst_destroy $trim_inst
+      odb::dbNet_destroy $below
+      break
+    }
+    set times $after
+    incr stages
+    incr trims
+  }
+  if {$stages > 0} {
+    incr trimmed_leaves
+  }
+}
+utl::info FLW 39 [format "ECO: %d sg13g2_buf_2 stages ahead of %d early leaves" $trims $trimmed_leaves]
+
+# ----------------------------------------------------------------------------
 # Early sinks
 # ----------------------------------------------------------------------------
-lassign [::balance_spread [::balance_windows $sinks]] low high
 set early 0
 dict for {region names} $sinks {
   foreach name $names {
@@ -148,6 +222,8 @@ dict for {region names} $sinks {
     }
   }
 }
-utl::info FLW 35 [format "ECO: %d sinks more than %.2f ns ahead of the latest (%.3f ns) buffered" $early $skew_target $high]
+lassign [::balance_spread [::balance_windows $sinks]] low high
+utl::info FLW 35 [format "ECO: %d sinks still more than %.2f ns ahead of the latest buffered; spread %.3f ns before routing" \
+                    $early $skew_target [expr {$high - $low}]]
 
 unset_case_analysis [get_ports test_mode]
