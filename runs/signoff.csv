@@ -1,19 +1,19 @@
 name,figure,value
 sbs,bench_bins_per_cycle,1
 sbs,bench_samples_per_cycle,1
-sbs,cell_area_um2,1.16989e+06
+sbs,cell_area_um2,1.17109e+06
 sbs,core_area_um2,2.85839e+06
 sbs,die_area_um2,2.93412e+06
 sbs,excepted_endpoints,2916
 sbs,exceptions,19
-sbs,hold_slack_ns,0.089343
+sbs,hold_slack_ns,0.066357
 sbs,max_delays_ns,32.142
 sbs,period_ns,7.142
-sbs,power_mw,72.1976
-sbs,setup_slack_ns,0.513729
-sbs,synth_cells,68596
-sbs,timed_endpoints,37199
-sbs,wire_length_um,2.78362e+06
+sbs,power_mw,72.454
+sbs,setup_slack_ns,0.340859
+sbs,synth_cells,68386
+sbs,timed_endpoints,37194
+sbs,wire_length_um,2.77049e+06
 sbs_eco,bench_bins_per_cycle,1
 sbs_eco,bench_samples_per_cycle,1
 sbs_eco,cell_area_um2,1.16261e+06
