@@ -131,15 +131,15 @@ Address           Name          Access        Reset       Content
 
 The fields of STATUS are listed below.
 
-====  ==========  =======================================================================
+====  ==========  ===========================================================================================================================================
 Bits  Field       Meaning
-====  ==========  =======================================================================
+====  ==========  ===========================================================================================================================================
 1:0   state       0 STANDBY, 1 RUN, 2 DRAINING, 3 HOLD
 2     low weight  1 when the last fit fell below THRESHOLD, 0 after a fit that passed
 3     saturated   sticky, set by a clamp in the cross-spectrum sums, cleared by writing 1
-5:4   loop phase  0 WAIT or idle, 1 INTEGRATE, 2 FIT, 3 LOAD
+5:4   loop phase  0 WAIT or idle, 1 INTEGRATE with no FIT, 2 FIT (also while an integration runs beside it, and between two FITs that follow at once), 3 LOAD
 6     window      sticky, set by a fit limited by DELAY_WINDOW, cleared by writing 1
-====  ==========  =======================================================================
+====  ==========  ===========================================================================================================================================
 
 The access rules are as follows:
 
@@ -311,8 +311,8 @@ open is loaded as written, even outside the window. Once the loop is closed,
 each load is clamped to the window, so a fit whose target lies outside it
 loads the bound nearer to the target. A DELAY_WINDOW write is accepted at once
 and read back. A FIT takes the window when its estimator starts, 3 to 258
-cycles after STATUS first shows FIT, so a write after that takes effect at
-the next FIT. Whether a write executed in the cycle in which the estimator
+cycles after STATUS first shows FIT or, where it follows another FIT at once,
+after that FIT ends, so a write after that takes effect at the next FIT. Whether a write executed in the cycle in which the estimator
 starts reaches that FIT is free. The cases are listed in marseille-sbs Block
 Specification, section 7.1.
 
@@ -393,10 +393,17 @@ their length and spacing around the ring.
 7.10 Cross-Spectrum Banks
 -------------------------
 
-The estimator reads the completed bank only after its last write-back. The
-next integration starts after the FIT, and after its load and WAIT where the
-fit loads, and writes the other bank. The two do not use one bank at the same
-time.
+One bank integrates while the estimator reads the other. The next integration
+starts at the frame boundary at which a FIT's estimator starts and writes the
+bank that the estimator does not read; the estimator reads a bank only after
+its last write-back. STATUS shows FIT while the two run together, and stays at
+FIT from one FIT to the next where they follow at once. With INT_FRAMES = 1,
+WAIT_FRAMES = 0, a steady stream and no load, the estimators start 4,608
+cycles (18 frames) apart. A fit that loads drops the integration beside it,
+and the next integration starts after the LOAD and WAIT. When the loop stops,
+a running integration and a completed one that still waits for the estimator
+are dropped, and a FIT that has begun completes without a load. The rules are
+those of marseille-sbs Block Specification, section 7.
 
 ====================
 8. Integration Notes

@@ -57,9 +57,9 @@ u_regs, u_power  always-on  1,000   register map, table access, modes, loop sche
 u_ring           clk_ring   500     register ring node and handshake to clk_smp
 ===============  =========  ======  ==========================================================================
 
-The synthesis of release 2.0 gives about twice these sizes: u_fft 33,530
-cells, u_combiner 10,902, u_xspec 7,165, u_estimator 6,957, u_fir 5,672 and
-8,355 placed registers in all, spare registers left out (run final-22).
+The synthesis of release 2.0 gives about twice these sizes: u_fft 33,441
+cells, u_combiner 10,801, u_xspec 7,113, u_estimator 6,960, u_fir 5,602 and
+8,354 placed registers in all, spare registers left out (run final-23).
 
 The register map, the ring protocol and the port timing are specified in
 marseille-sbs Interface. The top level is sbs_top. Its only parameter is TAPS,
@@ -516,8 +516,8 @@ region's clock, and it counts once.
 
 Of the about 5,600 registers, about 600 are on clk_aon or in the ring domain,
 so about 89% sit behind a clock gate, against the 85% required. Release 2.0
-has 8,355 registers, of which 7,880 (94.3%) sit behind a clock gate (run
-final-22, spare registers left out).
+has 8,354 registers, of which 7,880 (94.3%) sit behind a clock gate (run
+final-23, spare registers left out).
 
 ==================
 6. Operating Modes
@@ -607,54 +607,78 @@ synchroniser. scan_out is tied to 0 in the RTL until scan insertion.
 7. Tracking Loop
 ================
 
-With LOOP_CTRL.closed = 1 and the state in RUN, u_power repeats the phases
-listed below. STATUS bits 5:4 show the phase.
+With LOOP_CTRL.closed = 1 and the state in RUN, u_power runs an integration
+and a fit side by side: while u_estimator reads the bank completed last, the
+next integration writes the other bank. STATUS bits 5:4 show one phase, LOAD
+before FIT and FIT before INTEGRATE.
 
-=========  ====  =============================================================  ==============================================================
-Phase      Code  Work                                                           Ends
-=========  ====  =============================================================  ==============================================================
-INTEGRATE  1     u_xspec admits good frames of the current epoch into one bank  M-th admitted frame written back
-FIT        2     u_estimator reads that bank and computes a new delay           LOAD, or WAIT on low weight or lower above upper
-LOAD       3     u_fir loads the new delay                                      load applied at a frame start
-WAIT       0     no work                                                        WAIT_FRAMES frame boundaries, then INTEGRATE on the other bank
-=========  ====  =============================================================  ==============================================================
+=========  ====  ====================================================================================================  ==========================================================================================
+Phase      Code  Work                                                                                                  Ends
+=========  ====  ====================================================================================================  ==========================================================================================
+INTEGRATE  1     u_xspec admits good frames of the current epoch into one bank, and no FIT runs                        M-th admitted frame written back, then FIT
+FIT        2     u_estimator reads the bank completed last; the next integration may run, or wait complete, beside it  LOAD if the fit loads; else INTEGRATE while that integration runs, or the next FIT at once
+LOAD       3     u_fir loads the new delay                                                                             load applied at a frame start, then WAIT
+WAIT       0     no work, only after a LOAD                                                                            WAIT_FRAMES frame boundaries, then INTEGRATE
+=========  ====  ====================================================================================================  ==========================================================================================
 
 Code 0 also means idle, when the loop is open or the state is not RUN. M is
-INT_FRAMES (1 to 1,024, 0 meaning 1,024). INTEGRATE starts at a frame boundary
-of the always-on tracker at which no DELAY load is pending, requested or in
-progress, and it counts admitted frames only, so frames that left the FIR
-before a load never enter an estimate. The first frame is admitted after that
-boundary. A new epoch reaches u_xspec about 2.2 frames after its load, so even
-with WAIT_FRAMES = 0 a closed loop integrates only part of the time. The
-estimator reads the completed bank only after its last write-back, and the next
-integration uses the other bank.
+INT_FRAMES (1 to 1,024, 0 meaning 1,024). An integration starts at a frame
+boundary of the always-on tracker at which no DELAY load is pending, requested
+or in progress: at the first such boundary after the loop closes, at the
+boundary at which a FIT's estimator starts (the integration beside that
+FIT), or after a LOAD and its WAIT. None starts between the end of an
+integration and the start of the estimator that reads it. An integration
+counts admitted frames only, so frames that left the FIR before a load never
+enter an estimate, and its first frame is admitted after its boundary. A new epoch reaches u_xspec
+about 2.2 frames after its load. The estimator reads the completed bank only
+after its last write-back.
 
-INT_FRAMES is taken at the frame boundary at which INTEGRATE starts (where
-STATUS changes to INTEGRATE), so a write during an integration applies from
-the next one. WAIT_FRAMES is taken at the start of each WAIT, and DELAY_WINDOW
-when the FIT's estimator starts. THRESHOLD is read when the FIT has summed its
-weight, and LOOP_SHIFT when it forms the correction, about 4,500 cycles after
-the estimator starts, so a write during a FIT can still reach that FIT. They
-should be written while the loop is open or in WAIT.
+A FIT that loads drops the integration beside it, running or completed, since
+its frames left the FIR before the load. The integration after the LOAD and
+its WAIT writes that bank again from its first frame. WAIT_FRAMES applies only
+after a LOAD: a round without a load has no WAIT, and the next FIT starts once
+the estimator has ended and the integration beside it has completed.
 
-STATUS shows FIT from the cycle after the last write-back of the integration.
-The estimator starts 3 to 258 cycles later, at the next frame boundary at
-which the estimator clock runs (211 cycles later in a steady stream). A fit of
-low weight stores its result and ends 4,468 cycles after the estimator starts,
-and a passing fit 4,504 cycles after it. STATUS therefore shows FIT for 4,471
-to 4,726 cycles for a fit of low weight and for 4,507 to 4,762 cycles for a
-passing fit (4,679 and 4,715 in a steady stream).
+With INT_FRAMES = 1, WAIT_FRAMES = 0, a steady stream and no load, the
+integration beside a FIT starts with its estimator and is written back about
+300 cycles later, and the next estimator starts at the first frame boundary
+after the previous fit ends: 4,608 cycles (18 frames) after the previous
+estimator started, with STATUS at FIT throughout. Each fit then takes the
+first frame admitted after the previous fit's estimator started. With larger
+INT_FRAMES the next estimator starts at the first boundary at which both the
+previous fit and the integration are done.
+
+INT_FRAMES is taken at the frame boundary at which an integration starts
+(where STATUS changes to INTEGRATE or, beside a FIT, where that FIT's
+estimator starts), so a write during an integration applies from the next
+one. WAIT_FRAMES is taken at the start of each WAIT, and DELAY_WINDOW when the
+FIT's estimator starts. THRESHOLD is read when the FIT has summed its weight,
+and LOOP_SHIFT when it forms the correction, about 4,500 cycles after the
+estimator starts, so a write during a FIT can still reach that FIT. They
+should be written while the loop is open.
+
+STATUS shows FIT from the cycle after the last write-back of an integration
+that no FIT precedes, and stays at FIT where the integration completes beside
+a FIT. The estimator starts 3 to 258 cycles after the later of the first
+cycle of FIT in STATUS and the end of the previous fit, at the next frame
+boundary at which the estimator clock runs (211 cycles after STATUS first
+shows FIT in a steady stream). A fit of low weight stores its result and ends
+4,468 cycles after the estimator starts, and a passing fit 4,504 cycles after
+it. Where no FIT precedes, STATUS therefore shows FIT for 4,471 to 4,726
+cycles for a fit of low weight and for 4,507 to 4,762 cycles for a passing
+fit (4,679 and 4,715 in a steady stream).
 
 With LOOP_SHIFT = 0 a fit corrects the whole measured error in one load, since
 a lag of tau samples gives a correction of 64 tau steps. Each further step of
 LOOP_SHIFT halves the fraction corrected.
 
-The loop stops when LOOP_CTRL.closed is cleared or the state leaves RUN.
-INTEGRATE and WAIT then end at once and the partial integration is dropped. A
-FIT that has begun always completes, also when its estimator has not started
-yet, and updates LOOP_WEIGHT, LOOP_MEAN and STATUS bits 2 and 6. It loads
-nothing if the loop stopped at any time after the FIT began, even when the loop
-runs again before the FIT ends. A load already handed to u_fir is applied. When
+The loop stops when LOOP_CTRL.closed is cleared or the state leaves RUN. The
+integration and WAIT then end at once: a partial integration is dropped, and
+so is a completed one that still waits for the estimator. A FIT that has
+begun always completes, also when its estimator has not started yet, and
+updates LOOP_WEIGHT, LOOP_MEAN and STATUS bits 2 and 6. It loads nothing if
+the loop stopped at any time after the FIT began, even when the loop runs
+again before the FIT ends. A load already handed to u_fir is applied. When
 the loop is open the delay comes from the DELAY register, and each DELAY write
 loads it at the next frame start of the FIR. A closed loop starts with
 INTEGRATE once any pending load has been applied.
@@ -676,7 +700,7 @@ Case                                            Outcome
 ==============================================  ===========================================================================
 lower <= target <= upper                        target is loaded, STATUS bit 6 unchanged
 lower <= upper, target outside the window       the bound nearer to target is loaded, STATUS bit 6 set, the load counts in LOAD_COUNT
-lower > upper, fit passes THRESHOLD             nothing is loaded, STATUS bit 6 set, LOOP_MEAN updated, next phase WAIT
+lower > upper, fit passes THRESHOLD             nothing is loaded, STATUS bit 6 set, LOOP_MEAN updated, no LOAD or WAIT follows
 fit with low weight                             nothing is loaded, window not compared, STATUS bit 6 unchanged
 DELAY_WINDOW written during a FIT               the FIT uses the window taken when its estimator starts, the next FIT the new one
 loop opened during a FIT that is limited        the FIT completes, sets STATUS bit 6 and loads nothing
@@ -686,7 +710,8 @@ reset of the clk_smp domain                     window returns to 0 and 1,023, S
 ==============================================  ===========================================================================
 
 STATUS bit 6 is sticky and is cleared by writing 1 to it. It is set in the
-clk_smp cycle in which the loop phase leaves FIT, one cycle after LOOP_MEAN
+clk_smp cycle in which the FIT ends (where the loop phase leaves FIT, unless
+the next FIT follows at once), one cycle after LOOP_MEAN
 and STATUS bit 2 are updated, and a fit that sets it in the same cycle as a
 clearing write leaves it set. The window applies only to loads from the
 estimator. The fit compares target with the window, not the delay in effect,
@@ -846,8 +871,8 @@ die, with a 10.2 um margin              2,097.90 x 1,398.60 um
 
 The outline was frozen with release 1.0 and is kept since, so that the pins
 and pin order stay those of the first tape-out. The floorplan generator now
-takes the 364 rows of that core as given. The synthesis of release 2.0 (60,634
-logic cells, run final-22) fills it to 54.2% at the start of placement.
+takes the 364 rows of that core as given. The synthesis of release 2.0 (60,470
+logic cells, run base-23) fills it to 54.2% at the start of placement.
 
 10.2 Macros
 -----------
@@ -1049,26 +1074,26 @@ the island point, first in the gaps left by global placement within 40 um and
 then over movable cells, and they keep 10 um from the core edge.
 
 The counts follow the placement of each build. The placement of release 2.0
-(run final-22) has 40 islands and the spare registers listed below.
+(run final-23) has 40 islands and the spare registers listed below.
 
 =========  ===============
 Region     Spare registers
 =========  ===============
 front      31
-spectral   15
-tracking   8
+spectral   12
+tracking   9
 estimator  6
-always-on  4
-total      64
+always-on  3
+total      61
 =========  ===============
 
-The 40 islands hold 664 spare cells (600 gates and 64 registers), with 240
-tie cells. On final-20 they held 663 (63 registers), 1.04% of its 63,801
-placed cells, tie cells excluded. They take
-about 12,000 um2, 0.42% of the core. On trial fp1 every placed cell lay
-within 281 um of an island. On release 1.1's placement two cells above the
-gain table lay 288.5 um away, because the islands of that row move below the
-table's halo.
+The 40 islands hold 661 spare cells (600 gates and 61 registers), 1.04% of
+the 63,691 placed cells at placement, tie cells excluded, with 240 tie
+cells. With their tie cells they take 11,857 um2, 0.41% of the core. Every
+placed cell of final-23 lies within 281 um of an island point (Manhattan
+distance from the cell's centre; the farthest is a tie cell at the gain
+table's east end, 280.3 um away).
+
 11.4 Tie-Off
 ------------
 
