@@ -643,12 +643,12 @@ chains in 2,086 cycles with 0 errors.
 9. Open
 =======
 
-Release 2.0 is signed off on final-22 (SIGNOFF PASS) and release-5 (the
-release run): 72.20 mW on the workload, setup +0.514 ns and hold +0.089 ns
+Release 2.0 is signed off on final-23 (SIGNOFF PASS) and release-6 (the
+release run): 72.45 mW on the workload, setup +0.341 ns and hold +0.066 ns
 after one ECO round. Its pins, pin order, outline and 28 supply straps per
-net are those of release 1.2, and the hand-off's pin table passes. Its clk_smp
-skew at slow is 0.531 ns against the 0.5 ns of the trunk report (insertion
-2.582 ns), so the hand-off's trunk task fails.
+net are those of release 1.2, and the hand-off passes all 23 tasks, the pin
+table among them. Its trunk report gives clk_smp insertion 2.509 ns and
+skew 0.354 ns at slow, and 1.130 ns and 0.190 ns at fast.
 
 The whole run final-14 on release 1.2 gives SIGNOFF PASS with the kit's extra
 DRC decks (0 markers), the drop fed at the TopMetal2 crossings, the power

@@ -5,7 +5,8 @@ Run record: loop schedule and BAD_FRAMES repairs
 Directed tests at the ports of sbs_top found six defects in the tracking
 loop and the BAD_FRAMES counter of release 2.0's RTL (a59ed8d). Five are
 repaired in commit 3b3680e and tested by tb/sbs_loop_tb.sv (commit 04c41ea).
-The sixth, an integration beside each FIT, is not repaired (section 2). The
+The sixth, an integration beside each FIT, was not repaired then (section
+2); commit 6980534 repairs it (runs/banks_skew.rst). The
 repaired RTL is laid out once, with the flow of release 2.0 and the SRAM
 hold margin of commit 7183686, in run final-22 (section 3).
 
@@ -97,9 +98,10 @@ last fit, so a dropped integration followed by a new one in the same bank
 fails it. The fit detection of tb/sbs_tb.sv waits for STATUS to leave FIT
 between fits and for INTEGRATE between fits that load nothing. Both files are
 locked, and a lock can't be listed as open, so the trial was not kept. The
-overlap run stays in tb/sbs_loop_tb.sv as a listed miss (signoff/pending),
-outside [[extra_bench]], and `signoff run signoff/sbs_overlap.toml --only
-coverage` shows its failure (run ov1).
+overlap run was kept in tb/sbs_loop_tb.sv as a listed miss, outside
+[[extra_bench]], with a configuration of its own, signoff/sbs_overlap.toml,
+that showed its failure (run ov1). Both the row and that file went once the
+lock's testbench changed and the repair landed (runs/banks_skew.rst).
 
 3. Layout
 =========
@@ -230,4 +232,5 @@ of tb/sbs_loop_tb.sv add nothing there.
   reach that FIT, because a FIT takes DELAY_WINDOW when its estimator
   starts, 3 to 258 cycles after STATUS first shows FIT. The run passes at
   seed 1 and at every seed tried, but the check does not hold by
-  construction.
+  construction. (The lock's later testbench waits 260 cycles before that
+  write; runs/banks_skew.rst.)

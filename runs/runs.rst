@@ -90,6 +90,16 @@ base-22     3b3680e       whole, --record     +0.531  0       +0.042  0         
 eco-22      3b3680e       ECO, GDS            +0.514  0       +0.089  \-        0    \-          loop_repairs.rst
 final-22    7a26d37       ECO, --record       +0.514  0       +0.089  \-        0    1,169,900   loop_repairs.rst
 release-5   d85497e       ECO, --release      +0.514  0       +0.089  \-        0    1,169,900   loop_repairs.rst
+tb1         85f6f8f       sign-off, function  \-      \-      \-      \-        \-   \-          banks_skew.rst
+fn02        6980534       sign-off, function  \-      \-      \-      \-        \-   \-          banks_skew.rst
+gap1        6980534\*     RTL simulation      \-      \-      \-      \-        \-   \-          banks_skew.rst
+trk1        45ec107\*     global route        \-      \-      \-      0         \-   \-          banks_skew.rst
+trk2        45ec107\*     clock tree          \-      \-      \-      \-        \-   \-          banks_skew.rst
+bal1        3fff3ad\*     ECO, GDS            \-      \-      \-      \-        0    \-          banks_skew.rst
+base-23     45ec107       GDS                 +0.201  0       \-      0         0    \-          banks_skew.rst
+eco-23      3fff3ad       ECO, GDS            +0.341  0       +0.066  \-        0    \-          banks_skew.rst
+final-23    3fff3ad       ECO, --record       +0.341  0       +0.066  \-        0    1,171,090   banks_skew.rst
+release-6   39b6f7d       ECO, --release      +0.341  0       +0.066  \-        0    1,171,090   banks_skew.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
@@ -192,3 +202,17 @@ it, final-22 ``make signoff SIGNOFF_VARIANT=base_eco SIGNOFF_FLAGS=--record``
 on eco-22 (SIGNOFF PASS, 30 checks; cell area from the size of the final
 netlist) and release-5 the release run on the same database
 (runs/loop_repairs.rst, section 3).
+
+tb1 is the function checks (lock, design, bench) with the changed locked
+testbench copied into tb/. fn02 adds coverage and mutants on the RTL with an
+integration beside each FIT, and gap1 is a monitor of its loop schedule in a
+scratch copy of tb/sbs_loop_tb.sv. trk1 and trk2 are the tree step of
+base-22's placement with the clock split at any slew (trk2 also with the
+trims' window at 0.20 ns), and trk1 its global routing; bal1 is the ECO
+round with the clk_smp balance on base-22 and its extraction (a star marks
+a run on the uncommitted state of the commit named). base-23 is ``make
+finish`` from commit 45ec107 (WNS from the flow's global-routing estimate),
+eco-23 ``make eco`` on it, final-23 ``make signoff SIGNOFF_VARIANT=base_eco
+SIGNOFF_FLAGS=--record`` on eco-23 (SIGNOFF PASS, 30 checks; TRUNK PASS) and
+release-6 the release run on the same database (runs/banks_skew.rst,
+section 3).

@@ -12,69 +12,70 @@ modes (func, shift) and four regional clock gates on a planned trunk.
 
 ![Release 2.0, routed](doc/images/release_2.png)
 
-The picture shows release 2.0's final database (final-22, the ECO round
-eco-22 on the routed base of commit 3b3680e) by unit: SRAMs in
-dark grey, FFT blue, FIR and ingress light blue, reorder and pair light
-green, combiner dark green, cross-spectrum orange, estimator red, control
-grey, and the spare islands in magenta. The cross-spectrum banks lie side by
-side along the south edge, pins up, with u_xspec above them and u_estimator
-above u_xspec.
+The picture shows release 2.0's final database (final-23, the ECO round
+eco-23 on the routed base of commit 45ec107) by unit: SRAMs in dark grey,
+FFT blue, FIR and ingress light blue, reorder and pair light green, combiner
+dark green, cross-spectrum orange, estimator red, control grey, and the
+spare islands in magenta. The cross-spectrum banks lie side by side along
+the south edge, pins up, with u_xspec above them and u_estimator west of
+u_xspec.
 
-**Release 2.0 is signed off.** final-22, `make signoff
-SIGNOFF_VARIANT=base_eco SIGNOFF_FLAGS=--record` on the ECO round eco-22 of
-the routed base that `make signoff` built from commit 3b3680e in an empty
-build folder, gave SIGNOFF PASS with 30 checks passed, and release-5,
-`signoff run signoff/sbs.toml -D variant=base_eco --release` on the same
-database (commit d85497e), gave SIGNOFF PASS with 31 checks passed, the
-record among them. Release 2.0 holds the delay window in its RTL, the
-cross-spectrum banks facing their logic, timing repair after global routing,
-decoupling cells before detailed routing, spare cells for metal-only changes
-and the loop and BAD_FRAMES repairs of commit 3b3680e (section Release
-2.0). It meets setup (+0.514 ns at slow) and hold (+0.089 ns at fast) after
-one scripted ECO round, draws 72.20 mW on the workload against 78 mW, and
-passes DRC with the kit's extra decks, LVS and IR. Two targets of the
-requirements are missed and stand in signoff/pending: the clk_smp skew at
-slow is 0.531 ns against 0.5 ns in the project's trunk report (insertion
-2.582 ns), which also fails the hand-off's trunk task, and the RTL does not
-integrate one bank while the estimator reads the other (section Status).
-`make signoff SIGNOFF_VARIANT=base_eco SIGNOFF_FLAGS=--release` rebuilds
-the whole of it from a clean checkout: the flow, sign-off's extraction of the
-base, the ECO round and the sign-off run.
+**Release 2.0 is signed off, and the trunk report meets every target.**
+final-23, `make signoff SIGNOFF_VARIANT=base_eco SIGNOFF_FLAGS=--record` on
+the ECO round eco-23 of the routed base that the flow built from commit
+45ec107 in a build folder with no synthesis or flow results, gave SIGNOFF
+PASS with 30 checks passed, and release-6, `signoff run signoff/sbs.toml -D
+variant=base_eco --release` on the same database (commit 39b6f7d), gave
+SIGNOFF PASS with 31 checks passed, the record among them. Release 2.0 holds
+the delay window in its RTL, the cross-spectrum banks facing their logic,
+timing repair after global routing, decoupling cells before detailed
+routing, spare cells for metal-only changes, the loop and BAD_FRAMES repairs
+of commit 3b3680e, an integration beside each FIT (commit 6980534) and a
+clk_smp balance on sign-off's extraction (section Release 2.0). It meets
+setup (+0.341 ns at slow) and hold (+0.066 ns at fast) after one scripted
+ECO round, draws 72.45 mW on the workload against 78 mW, and passes DRC
+with the kit's extra decks, LVS and IR. The project's trunk report on the
+signed-off database gives clk_smp insertion 2.509 ns and skew 0.354 ns at
+slow (1.130 and 0.190 ns at fast), and the hand-off passes all 23 tasks.
+signoff/pending is empty. `make signoff SIGNOFF_VARIANT=base_eco
+SIGNOFF_FLAGS=--release` rebuilds the whole of it from a clean checkout: the
+flow, sign-off's extraction of the base, the ECO round and the sign-off run.
 
 ## Targets and results
 
-Each figure names the run that made it; runs/ holds the records. final-22
-is `make signoff SIGNOFF_VARIANT=base_eco SIGNOFF_FLAGS=--record` in a clone
-of commit 7a26d37 inside the project folder, on the ECO round eco-22
-(`make eco`) of the routed base that `make signoff` built from commit
-3b3680e in an empty build folder (run base-22). The last column gives
-release 1.2's figure (final-14, commit 69e0d17).
+Each figure names the run that made it; runs/ holds the records. final-23
+is `make signoff SIGNOFF_VARIANT=base_eco SIGNOFF_FLAGS=--record` at commit
+3fff3ad with the documents still open (no input of the layout among them),
+on the ECO round eco-23 (`make eco`) of the routed base that `make finish`
+built from commit 45ec107 in a build folder with no synthesis or flow
+results (run base-23; RTL of 6980534). The last column gives release 1.2's figure (final-14, commit
+69e0d17).
 
-| Target | Limit | Release 2.0 (final-22) | Run | Release 1.2 |
+| Target | Limit | Release 2.0 (final-23) | Run | Release 1.2 |
 |---|---|---|---|---|
-| Samples and bins per cycle (sustained workload) | 1.0 | 1.0 and 1.0 | final-22, bench | 1.0 and 1.0 |
-| Testbench runs passing | 12 of 12 | 12 of 12 (bench 17 of 17 items), and the 4 runs of tb/sbs_loop_tb.sv in coverage and mutants | final-22, bench, coverage | 12 of 12 |
-| Mutants caught, all modules and control | 85% and 70% | 90.0% and 90.0% (the design's bench alone: 90.0% of all) | final-22, mutants | 90.0% and 90.0% |
-| Line and branch coverage | 90% | 99.57% and 99.03% (the design's bench alone: 99.5% and 98.9%) | final-22, coverage | 99.3% and 98.9% |
-| Synthesised cells (logic, without ABC buffers) | 99,000 (1.5 x the cells setting of 66,000) | 60,634 logic, 68,596 synthesised; size passes | final-22, size | 60,465 and 68,408 |
-| Outline | 2,097.90 x 1,398.60 um | the same (goals pass) | final-22, goals | the same |
-| Power on the workload, typical | 78.0 mW | 72.20 mW (clock buffers 18.72 mW) | final-22, power | 72.30 mW |
-| Setup WNS, slow, func | 0 | +0.514 ns after one ECO round (+0.531 ns on the routed base) | final-22, slack | +0.113 ns after two ECO rounds |
-| Hold WNS, fast, func and shift | 0 | +0.089 ns (+0.042 ns on the routed base) | final-22, slack | +0.092 ns |
-| Clock slew at typical, port skew | 150 ps, 1.2 ns | 90.5 ps, 0.203 ns; clocks passes | final-22, clocks | 127.3 ps, 0.139 ns |
-| clk_smp insertion and skew, slow | 2.7 / 0.5 ns | 2.582 / **0.531** ns: skew fails (TRUNK FAIL) | final-22, make signoff trunk report | 2.497 / 0.437 ns |
-| clk_smp insertion and skew, fast | 2.7 / 0.5 ns | 1.160 / 0.260 ns | final-22, make signoff trunk report | 1.103 / 0.197 ns |
-| Regional enable slack, slow and fast | positive | 4.342 ns setup, 0.685 ns hold at least | final-22, make signoff trunk report | 4.047 / 0.608 ns |
-| Static IR drop, fed at the chip's TopMetal2 crossings | 3% | 0.140% (1.68 mV) | final-22, ir | 0.122% |
-| RTL match, equivalence, gate-level simulation | pass | rtl 7 of 7 (no difference in 64 random runs), equiv 6 of 6, gatesim 24 of 24 | final-22 | 7 of 7, 6 of 6, 24 of 24 |
-| Routing | no open, Metal5 at most | 0 router violations, 2,783,617 um, none on TopMetal1 | final-22, routing | 0, 2,774,739 um |
-| LVS | clean | 13 of 13 | final-22, lvs | 13 of 13 |
-| DRC, main and extra decks | 0 markers | 0 (3 of 3 items, 2,996 s) | final-22, drc | 0 |
-| Slew, capacitance and fanout | Liberty limits, fanout 8 | all pins within; electrical passes (two SRAM data pins over on the routed base, mended by eco-22) | final-22, electrical | the same |
-| Registers behind clock gates | 85% | 94.3% (7,940 of 8,419), 94.3% without the 64 spare flops (7,880 of 8,355) | final-22, make gated-share | 94.3% |
-| Scan shift through all 8 chains | pass | pass, 0 errors, chains 1,044 to 1,045 | final-22, make scan-sim | pass |
-| Four-state reset simulation | pass | pass (14,259 checks, 0 unknown) | final-22, make xcheck | pass |
-| Hand-off views | pass | **trunk fails** (skew as above); the other 22 of 23 tasks pass, the pin table among them | final-22, make handoff | pass |
+| Samples and bins per cycle (sustained workload) | 1.0 | 1.0 and 1.0 | final-23, bench | 1.0 and 1.0 |
+| Testbench runs passing | 12 of 12 | 12 of 12 (bench 17 of 17 items), and the 5 runs of tb/sbs_loop_tb.sv in coverage and mutants | final-23, bench, coverage | 12 of 12 |
+| Mutants caught, all modules and control | 85% and 70% | 90.0% and 90.0% (the design's bench alone: 90.0% and 85.0%) | final-23, mutants | 90.0% and 90.0% |
+| Line and branch coverage | 90% | 99.46% and 98.94% (the design's bench alone: 99.2% and 98.7%) | final-23, coverage | 99.3% and 98.9% |
+| Synthesised cells (logic, without ABC buffers) | 99,000 (1.5 x the cells setting of 66,000) | 60,470 logic, 68,386 synthesised; size passes | final-23, size | 60,465 and 68,408 |
+| Outline | 2,097.90 x 1,398.60 um | the same (goals pass) | final-23, goals | the same |
+| Power on the workload, typical | 78.0 mW | 72.45 mW (clock buffers 19.01 mW) | final-23, power | 72.30 mW |
+| Setup WNS, slow, func | 0 | +0.341 ns after one ECO round | final-23, slack | +0.113 ns after two ECO rounds |
+| Hold WNS, fast, func and shift | 0 | +0.066 ns | final-23, slack | +0.092 ns |
+| Clock slew at typical, port skew | 150 ps, 1.2 ns | 108.9 ps, 0.137 ns; clocks passes | final-23, clocks | 127.3 ps, 0.139 ns |
+| clk_smp insertion and skew, slow | 2.7 / 0.5 ns | 2.509 / 0.354 ns (TRUNK PASS) | final-23, make signoff trunk report | 2.497 / 0.437 ns |
+| clk_smp insertion and skew, fast | 2.7 / 0.5 ns | 1.130 / 0.190 ns | final-23, make signoff trunk report | 1.103 / 0.197 ns |
+| Regional enable slack, slow and fast | positive | 4.351 ns setup, 0.649 ns hold at least | final-23, make signoff trunk report | 4.047 / 0.608 ns |
+| Static IR drop, fed at the chip's TopMetal2 crossings | 3% | 0.216% (2.59 mV) | final-23, ir | 0.122% |
+| RTL match, equivalence, gate-level simulation | pass | rtl 7 of 7 (no difference in 64 random runs), equiv 6 of 6, gatesim 24 of 24 | final-23 | 7 of 7, 6 of 6, 24 of 24 |
+| Routing | no open, Metal5 at most | 0 router violations, 2,770,492 um, none on TopMetal1 | final-23, routing | 0, 2,774,739 um |
+| LVS | clean | 13 of 13 | final-23, lvs | 13 of 13 |
+| DRC, main and extra decks | 0 markers | 0 (3 of 3 items, 2,854 s) | final-23, drc | 0 |
+| Slew, capacitance and fanout | Liberty limits, fanout 8 | all pins within; electrical passes | final-23, electrical | the same |
+| Registers behind clock gates | 85% | 94.3% (7,938 of 8,415), 94.3% without the 61 spare flops (7,880 of 8,354) | final-23, make gated-share | 94.3% |
+| Scan shift through all 8 chains | pass | pass, 0 errors, chains 1,044 to 1,045 | final-23, make scan-sim | pass |
+| Four-state reset simulation | pass | pass (14,259 checks, 0 unknown) | final-23, make xcheck | pass |
+| Hand-off views | pass | pass, 23 of 23 tasks, the trunk and the pin table among them | final-23, make handoff | pass |
 | Utilisation at the start of placement | 54% | 54.18% | fp1 placement, CI floorplan check | 53.91% |
 
 ## Release 2.0
@@ -99,81 +100,95 @@ release 1.x, and changes the following, each for a reason found on release
   their pins for global placement (DR-34).
 * Timing is repaired on global-routing parasitics with 0.20 ns of setup
   margin, and decoupling cells are placed ahead of detailed routing, so that
-  the routed base meets timing (final-20, base-22; final-21 missed hold by
-  0.010 ns at one SRAM pin). The flow's hold estimate at SRAM input pins
-  came out 0.11 to 0.16 ns short of sign-off's, so the flow's constraints
-  give the SRAM clock pins 0.20 ns of hold uncertainty instead of 0.05 ns
-  (commit 7183686; base-22 met hold at +0.042 ns). `make signoff` routes
-  the whole block once; `make eco` mends a residue on sign-off's extraction
-  (eco-22: two SRAM data pins whose slew was 0.013 and 0.046 ns over).
+  the routed base meets setup (base-22, base-23). The flow's hold estimate at
+  SRAM input pins came out 0.11 to 0.16 ns short of sign-off's, so the
+  flow's constraints give the SRAM clock pins 0.20 ns of hold uncertainty
+  instead of 0.05 ns (commit 7183686). `make signoff` routes the whole block
+  once; `make eco` mends a residue on sign-off's extraction and balances
+  clk_smp there (eco-23: 130 hold buffers, 11 buffers against slew, 48
+  trims ahead of early leaves and 17 ahead of single sinks).
 * The loop and BAD_FRAMES repairs of commit 3b3680e (section RTL freeze,
   run record runs/loop_repairs.rst), with their directed tests in
   tb/sbs_loop_tb.sv.
+* One cross-spectrum bank integrates while the estimator reads the other
+  (commit 6980534, run record runs/banks_skew.rst): the next integration
+  starts where a FIT's estimator starts, so with INT_FRAMES = 1 the fits
+  follow at once, 4,608 cycles apart. The directed run overlap failed before
+  the change and passes after it.
+* The clock tree splits every clock net whose loads lie beyond an SRAM
+  before the branches are balanced (commit 45ec107), so the ECO round no
+  longer adds a buffer stage on a balanced tree (final-22's skew of 0.531 ns
+  came from such a stage ahead of 12 front leaves), and the ECO round
+  balances clk_smp on sign-off's extraction to a spread of 0.35 ns (commit
+  3fff3ad; runs/banks_skew.rst, section 2).
 * Spare islands for metal-only changes (flow/spares.tcl, marseille-sbs Block
   Specification, section 11): 40 islands of 15 gates and one to three scan flops
   each, with their own tie cells, over every clock region and the always-on
-  area: 664 spare cells (600 gates, 64 flops) and 240 tie cells in base-22
-  (663 with 63 flops in final-20, 1.04% of its 63,801 placed cells). Their
-  pitch keeps a rewired net within a tenth of the clk_smp period at slow.
+  area: 661 spare cells (600 gates, 61 flops) and 240 tie cells in base-23,
+  1.04% of its 63,691 placed cells at placement. Their pitch keeps a rewired
+  net within a tenth of the clk_smp period at slow.
 
-The flow of final-22, stage by stage, is listed below. WNS and TNS are setup
+The flow of final-23, stage by stage, is listed below. WNS and TNS are setup
 at slow in func mode, hold is at fast; the placement, clock tree and global
 routing figures are the flow's own estimates (flow/correlation.tcl for setup,
-the repair logs for hold), and the last rows sign-off's extraction.
+the repair logs for hold), and the last row sign-off's extraction.
 
 | Stage | Parasitics | WNS (ns) | TNS (ns) | Hold (ns) | Overflow | Router violations | Instances |
 |---|---|---|---|---|---|---|---|
-| placement | placement estimate, ideal clocks | +0.007 | 0 | \- | \- | \- | 74,616 |
-| clock tree, after repair | placement estimate | +0.167 | 0 | +0.100 (flow) | \- | \- | 77,114 |
-| global routing, after repair and decaps | global-routing estimate | +0.132 | 0 | +0.100 (flow) | 0 | \- | 148,337 |
-| detailed routing | \- | \- | \- | \- | \- | 0 (30 min) | 236,394 with fill |
-| routed base at sign-off (base-22) | sign-off, func and shift | +0.531 | 0 | +0.042 | \- | \- | \- |
-| ECO round (eco-22), at sign-off (final-22) | sign-off, func and shift | +0.514 | 0 | +0.089 | \- | 0 | 236,391 |
+| placement | placement estimate, ideal clocks | +0.190 | 0 | \- | \- | \- | 74,403 |
+| clock tree, after repair | placement estimate | +0.186 | 0 | +0.100 (flow) | \- | \- | 77,024 |
+| global routing, after repair and decaps | global-routing estimate | +0.201 | 0 | +0.100 (flow) | 0 | \- | 148,301 |
+| detailed routing (base-23) | \- | \- | \- | \- | \- | 0 (36 min) | 236,370 with fill |
+| ECO round (eco-23), at sign-off (final-23) | sign-off, func and shift | +0.341 | 0 | +0.066 | \- | 0 | 236,342 |
 
-The clock tree's repair inserted 763 hold buffers and global routing's 21
-setup and 94 hold buffers; global routing includes 71,069 decoupling cells
-(2.336 nF on each rail) and 33 antenna diodes. The trunk balancing put the
-front branch's latest leaf at 2.376 ns (2.676 ns on final-20) and needed 12
-delay buffers on the other branches and 11 trims ahead of early leaves (661
-on final-20). The ECO round inserted 8
-buffers on 22 nets against slew, sized 81 buffers on SRAM inputs up to
-sg13g2_buf_4 and inserted 137 hold buffers, then routed every signal net
-again from its guides.
+The clock tree's repair inserted 887 hold buffers and global routing's 14
+setup, 2 hold and 5 design buffers; global routing includes 71,106
+decoupling cells (2.335 nF on each rail) and 89 antenna diodes. The tree
+split 11 clock nets whose loads lie beyond an SRAM, 8 of them fed from a
+higher tree node. The trunk balancing put the front branch's latest leaf at
+2.465 ns and placed 12 delay buffers on the other branches and 52 trims
+ahead of early leaves. On sign-off's extraction of the routed base, clk_smp
+spread from 2.109 to 2.510 ns at slow (0.400 ns). The ECO round put 48
+sg13g2_buf_2 stages ahead of 48 early leaves and a buffer ahead of each of
+17 early sinks (a spread of 0.350 ns before rerouting), inserted 11 buffers
+against slew, sized 87 buffers on SRAM inputs up to sg13g2_buf_4 and
+inserted 130 hold buffers, then routed every signal net again from its
+guides. The routed base itself was not run through sign-off; on sign-off's
+extraction with the flow's constraints, as the ECO round read it, its worst
+setup was +0.40 ns and its worst hold -0.02 ns.
 
 Spare flops are scan flops (sg13g2_sdfrbpq_1) on a leaf of their region's
 tree, with D, SCD and SCE tied low and RESET_B tied high. They are not on any
 scan chain: a change that takes one into use then leaves the eight chains and
-their patterns as they are. By region, final-22 has 31 spare flops on the
-front tree, 15 on the spectral, 8 on the tracking, 6 on the estimator and 4
+their patterns as they are. By region, final-23 has 31 spare flops on the
+front tree, 12 on the spectral, 9 on the tracking, 6 on the estimator and 3
 on the always-on tree. They are given to the tree builder with the
 rest of their region's sinks. A trial that joined them to the nearest leaf
 after the tree instead (cts22) left the front branch's latest leaf where it
 was and the placed database with unclocked flops, so it was not kept. Their
 power, clock pins and area are counted in every figure above; without them
-the gated share is 94.3% (7,880 of 8,355, final-22), and on final-20 they
-drew 0.29 mW on the workload with their tie cells.
+the gated share is 94.3% (7,880 of 8,354, final-23).
 
 ## Power
 
 The power of release 2.0 on the workload, from sign-off's per-instance
-table of final-22 summed by group (flow/power_groups.py), is listed below in
-mW at typical beside final-20 and release 1.2 (final-14, whose groups are
-those of the power check).
+table of final-23 summed by group (flow/power_groups.py), is listed below in
+mW at typical beside release 1.2 (final-14, whose groups are those of the
+power check).
 
-| Group | 2.0 instances (final-22) | 2.0 (final-22) | 2.0 (final-20) | 1.2 (final-14) |
-|---|---|---|---|---|
-| Clock buffers and inverters, trims included | 1,735 | 18.72 | 26.25 | 19.06 (all clock) |
-| Clock gates | 22 | 0.05 | \- | \- |
-| Flip-flops, spare flops and the lock-up latch | 8,419 | 40.21 | 39.92 | 39.89 |
-| SRAMs | 7 | 10.44 | 10.44 | 10.44 |
-| The rest: logic, data buffers, hold delays, ties, diodes, fill, decaps, spare gates | 226,208 | 2.78 | 3.13 | 2.90 |
-| Total | 236,391 | 72.20 | 79.74 | 72.30 |
+| Group | 2.0 instances (final-23) | 2.0 (final-23) | 1.2 (final-14) |
+|---|---|---|---|
+| Clock buffers and inverters, trims included | 1,797 | 19.01 | 19.06 (all clock) |
+| Clock gates | 22 | 0.05 | \- |
+| Flip-flops, spare flops and the lock-up latch | 8,415 | 40.19 | 39.89 |
+| SRAMs | 7 | 10.44 | 10.44 |
+| The rest: logic, data buffers, hold delays, ties, diodes, fill, decaps, spare gates | 226,101 | 2.77 | 2.90 |
+| Total | 236,342 | 72.45 | 72.30 |
 
-final-20's branches were padded to a front leaf at 2.69 ns with 661 trims of
-sg13g2_buf_8 (6.48 mW); with the split buffer fed from the nearest tree node
-(commit aecc65e) the front leaf is at 2.376 ns after the tree and 11 trims
-are placed, but the skew at slow then reads 0.531 ns after extraction
-(section Status).
+The clock buffers include 52 trims of sg13g2_buf_2 from the tree and the
+ECO round's 48 leaf trims and 17 sink buffers (sg13g2_buf_2 and
+sg13g2_buf_4), which bring the early clk_smp leaves within 0.354 ns of the
+latest.
 
 The power in each operating state, from sign-off's power check on the
 windows of the testbench taken again for release 2.0 (runs/power_states.rst,
@@ -193,19 +208,27 @@ Release 1.2's chip budget of 121.7 mW per instance does not cover release
 
 ## Status
 
+The figures below are those of final-23 and release-6 (commits 3fff3ad and
+39b6f7d) unless a run is named.
+
 Closed:
 
 * Release 1.2, the delay window, signed off as a functional ECO on release
   1.1 (final-14 and release-4; section Release 1.2).
-* Release 2.0, signed off by final-22 (SIGNOFF PASS, 30 checks) and
-  release-5 (`--release`, SIGNOFF PASS, 31 checks), with the skew and the
-  integration beside each FIT listed as open below.
+* Release 2.0, signed off by final-23 (SIGNOFF PASS, 30 checks) and
+  release-6 (`--release`, SIGNOFF PASS, 31 checks), with the trunk report passing
+  at both corners and the hand-off passing all 23 tasks. signoff/pending is
+  empty.
 * Release 2.0's RTL: the delay window folded into rtl/, model/ and tb/, so
-  that tb/ equals the locked testbench (LOCK PASS), and the loop and
-  BAD_FRAMES repairs of commit 3b3680e with their directed tests in
-  tb/sbs_loop_tb.sv, each seen to fail on the RTL before the repair (runs
-  loop_start, loop_stop, int_frames, standby). Design, bench, mutants and
-  coverage pass in CI and in final-22.
+  that tb/ equals the locked testbench (LOCK PASS), the loop and BAD_FRAMES
+  repairs of commit 3b3680e, and an integration beside each FIT (commit
+  6980534), with their directed tests in tb/sbs_loop_tb.sv, each seen to
+  fail on the RTL before its repair (runs loop_start, loop_stop, int_frames,
+  standby, overlap). Design, bench, mutants and coverage pass in CI and in
+  final-23.
+* The locked testbench's DELAY_WINDOW write during a FIT (loop_fast) comes
+  260 cycles after STATUS shows FIT, after the estimator has taken the
+  window (3 to 258 cycles), so it no longer depends on the seed.
 * Release 2.0's floorplan: cross-spectrum banks side by side, pins up,
   reviewed before the flow changed (doc/design_review.rst, section 7), with
   the specification's floorplan section and the CI floorplan check following
@@ -214,13 +237,13 @@ Closed:
   3,654 um of HPWL, and each of u_xspec and u_estimator sits in one area
   without fences (80% and 93% of its area in one group of bins).
 * A base flow that routes once: repair on global-routing parasitics, decaps
-  before detailed routing and a flow hold margin at the SRAM pins (base-22:
-  +0.531 ns setup, +0.042 ns hold, 0 router violations), and one scripted
-  ECO round for a residue on sign-off's extraction (eco-22).
-* The clock insertion: the split buffer at the stage-1 delay is fed from the
-  tree node nearest it, the front branch's latest leaf reads 2.376 ns after
-  the tree, 11 trims instead of 661, and insertion at slow reads 2.582 ns
-  (final-22); the skew is open.
+  before detailed routing and a flow hold margin at the SRAM pins (base-23:
+  0 router violations), and one scripted ECO round on sign-off's extraction
+  for the residue and the clk_smp balance (eco-23).
+* The clk_smp insertion and skew: clock nets whose loads lie beyond an SRAM
+  are split before the branches are balanced, and the ECO round balances
+  on sign-off's extraction; the trunk report gives 2.509 ns and 0.354 ns at
+  slow, 1.130 ns and 0.190 ns at fast.
 * Spare islands (flow/spares.tcl, specification section 11), off the scan
   chains, with tie nets of at most 8 loads and their flops on leaves of their
   region's tree.
@@ -232,37 +255,27 @@ Closed:
 
 Open and known weaknesses:
 
-* The clk_smp skew at slow is 0.531 ns against 0.5 ns in the project's trunk
-  report on final-22 (insertion 2.582 ns; 0.260 ns at fast), and the
-  hand-off's trunk task fails with it. At the tree the balancing saw the
-  leaves inside its window and placed 11 trims; after extraction the
-  spectral branch's earliest leaf (2.051 ns) lies 0.531 ns below the front
-  branch's latest (2.582 ns). A narrower window for the trims at the tree,
-  or a trim round on sign-off's extraction, was not tried.
-* An integration beside each FIT is not in the RTL. The requirements ask
-  that one cross-spectrum bank integrates while the other is read, but the
-  loop runs INTEGRATE, FIT, LOAD and WAIT strictly in turn, so with
-  INT_FRAMES = 1 consecutive fits take frames about 20 apart. A trial RTL
-  with the two working side by side passed the directed run overlap but
-  failed three runs of the locked testbench, whose bank check counts every
-  write since a bank's last fit and whose fit detection waits for STATUS to
-  leave FIT between fits (runs/loop_repairs.rst, section 2). The run
-  overlap stays in tb/sbs_loop_tb.sv as a listed miss (signoff/pending).
-* In the locked testbench, the DELAY_WINDOW write made during a FIT
-  (loop_fast) can reach that FIT, since a FIT takes the window when its
-  estimator starts, 3 to 258 cycles after STATUS first shows FIT. It passes
-  at every seed tried, but does not hold by construction.
+* With a small INT_FRAMES the estimator sets the loop's rate: a FIT lasts
+  about 18 frames, and the integration beside it ends long before, so each
+  fit reads the frame admitted first after the previous fit's estimator
+  started, about 17 frames old when its own estimator starts (run gap1,
+  INT_FRAMES = 1). A later frame is not taken in its place.
+* The ECO round's balance sees the nets that the round itself adds without
+  extracted parasitics; in trial bal1 the ECO's clock split put 12 leaves
+  0.126 ns later than it estimated. eco-23 split no clock net.
 * The loop runs of tb/sbs_loop_tb.sv were not run at TAPS = 10; the standby
   run was, in a scratch copy. tb/sbs_loop_tb.sv repeats the hook-up of the
   design, the clocks, the ring master and the comb source of tb/sbs_tb.sv,
   since the locked bench can't be split into a shared file.
 * The rtl check's random difference at u_fft.write_data_q[1] (final-20 and
-  final-21) did not occur on base-22 or final-22; its cause was not found.
+  final-21) did not occur on base-22, final-22 or final-23; its cause was
+  not found.
 * The power by state was measured on final-20 (runs/power_states.rst,
-  section 7), before the loop repairs and the trims' removal; the windows of
-  signoff/sbs_loop.toml were not taken again for the repaired RTL.
+  section 7), before the loop repairs, the integration beside each FIT and
+  the trims' removal; the windows of signoff/sbs_loop.toml were not taken
+  again for the present RTL, whose closed loop integrates beside each FIT.
 * No metal-only change has been tried on the spare cells. The estimator
-  and always-on regions have 6 and 4 spare flops, and clk_ring none.
+  and always-on regions have 6 and 3 spare flops, and clk_ring none.
 * The density rules were not run: the block has no metal fill, which is left
   to the chip. The static drop assumes the chip's TopMetal2 straps at the
   offset of doc/integration.rst, section 4. The placement halo of 10 um for
@@ -370,30 +383,30 @@ item alone.
 ## Size
 
 The first plan counted about 33,000 cells. Synthesis of release 2.0's RTL
-(commit 3b3680e) at TAPS = 6 gives 68,596 cells (60,634 without ABC's
-buffers, final-22), which the size check passes. The units of the synthesis
+(commit 6980534) at TAPS = 6 gives 68,386 cells (60,470 without ABC's
+buffers, final-23), which the size check passes. The units of the synthesis
 are listed below (runs/synth_taps.rst has the derivation).
 
 | Unit | Cells | Registers |
 |---|---|---|
-| u_fft | 33,530 | 4,664 |
-| u_combiner | 10,902 | 816 |
-| u_xspec | 7,165 | 532 |
-| u_estimator | 6,957 | 684 |
-| u_fir | 5,672 | 559 |
-| u_regs | 1,338 | 210 |
+| u_fft | 33,441 | 4,664 |
+| u_combiner | 10,801 | 816 |
+| u_xspec | 7,113 | 532 |
+| u_estimator | 6,960 | 684 |
+| u_fir | 5,602 | 559 |
+| u_regs | 1,392 | 210 |
 | u_reorder | 823 | 259 |
-| u_ingress | 642 | 251 |
-| u_ring | 546 | 112 |
+| u_ingress | 626 | 251 |
+| u_ring | 550 | 112 |
 | u_pair | 506 | 115 |
-| u_power | 414 | 76 |
+| u_power | 473 | 75 |
 
 ## RTL freeze
 
 The RTL was frozen at commit 7cc21b9 for releases 1.0 and 1.1, and release
-1.2 changed it by patch only. Release 2.0 changes it twice, for the reasons
-below, and its RTL is frozen at commit 3b3680e. A later change needs a
-reason from a report, a review or a failing test.
+1.2 changed it by patch only. Release 2.0 changes it three times, for the
+reasons below, and its RTL is frozen at commit 6980534. A later change needs
+a reason from a report, a review or a failing test.
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -402,6 +415,7 @@ reason from a report, a review or a failing test.
 | 3b3680e | u_power: a FIT that has begun always starts its estimator and completes, and loads only if the loop ran throughout | a FIT stopped and run again still loaded, and a FIT stopped before its estimator started ended without a report (run loop_stop) |
 | 3b3680e | u_xspec: INT_FRAMES registered when the integration starts | a write during an integration changed its length, and a lower value stalled the loop (run int_frames) |
 | 3b3680e | sbs_top: pulses of the front, tracking and estimator regions taken only in the cycle after an edge of their clock | a bad-frame pulse held by the stopped front clock counted BAD_FRAMES in every STANDBY cycle (run standby) |
+| 6980534 | u_power: the integration and the fit as two state machines, the next integration starting where a FIT's estimator starts; u_xspec: the estimator reads the bank completed last, taken when it starts, and each integration writes the other bank | the requirements ask that one cross-spectrum bank integrates while the other is read, and the loop ran its phases strictly in turn, so with INT_FRAMES = 1 consecutive fits took frames 20 apart (run overlap) |
 
 The outline stays that of the frozen netlist of release 1.0 (TAPS = 6), which
 flow/floorplan.py now takes as given. Release 2.0's netlist fills it to 54.18%
@@ -446,7 +460,7 @@ Other targets:
 | `make cts` | the planned trunk, leaf trees sized to their loads, balancing, spare flops locked, repair |
 | `make route`, `make finish` | global routing with timing and antenna repair and decaps, detailed routing, fill, final report, GDS |
 | `make signoff` | every stage that changed, `signoff run signoff/sbs.toml` on the routed base, the project's own scripts on it and the hand-off views; `SIGNOFF_FLAGS=--release` or `--record` is passed on, and `SIGNOFF_VARIANT` names an ECO round's database instead |
-| `make eco` | one timing round on sign-off's extraction of the routed base (variant base_eco), for a residue that the flow leaves |
+| `make eco` | one round on sign-off's extraction of the routed base (variant base_eco): clk_smp balance (flow/eco_balance.tcl) and timing repair, for a residue that the flow leaves |
 | `make handoff` | hand-off views of the final database into build/handoff |
 | `make power-sources` | writes signoff/power_sources.toml, the IR-drop feed points at the chip's TopMetal2 crossings, from the floorplan |
 | `make negative` | each own check run on a bad input, which it must fail |
@@ -457,12 +471,11 @@ Other targets:
 | `openroad -python -exit flow/bank_nets.py ODB` | wire length of the cross-spectrum banks' nets and of the read port |
 | `SBS_CORR_ODB=... SBS_CORR_PARASITICS=... openroad -exit flow/correlation.tcl` | setup slack of one stage at slow, with the banks' paths when SBS_CORR_BANKS=1 |
 | `make scan-sim` | shift through every scan chain of the stitched netlist |
-| `signoff run signoff/sbs_overlap.toml --only coverage` | the directed run of an integration beside each FIT, which fails (signoff/pending) |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `python3 model/gen_vectors.py` | regenerates tests/cases from the model |
 
-flow/eco.tcl, eco_function.tcl, eco_timing.tcl, eco_route.tcl and
-eco_patch.py stay for a later change: eco_patch.py writes a functional patch
+flow/eco_function.tcl, eco_timing.tcl, eco_route.tcl and eco_patch.py are
+not run by the build and stay for a later change: eco_patch.py writes a functional patch
 from two synthesised netlists, eco_function.tcl applies it to a routed
 database, and eco_timing.tcl repairs on sign-off's extraction; release 1.2's
 Makefile (commit 0b4cbbf) shows how they are called.
