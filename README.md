@@ -116,9 +116,7 @@ release 1.x, and changes the following, each for a reason found on release
   follow at once, 4,608 cycles apart. The directed run overlap failed before
   the change and passes after it.
 * The clock tree splits every clock net whose loads lie beyond an SRAM
-  before the branches are balanced (commit 45ec107), so the ECO round no
-  longer adds a buffer stage on a balanced tree (final-22's skew of 0.531 ns
-  came from such a stage ahead of 12 front leaves), and the ECO round
+  before the branches are balanced (commit 45ec107), and the ECO round
   balances clk_smp on sign-off's extraction to a spread of 0.35 ns (commit
   3fff3ad; runs/banks_skew.rst, section 2).
 * Spare islands for metal-only changes (flow/spares.tcl, marseille-sbs Block
