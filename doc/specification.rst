@@ -629,9 +629,9 @@ boundary at which a FIT's estimator starts (the integration beside that
 FIT), or after a LOAD and its WAIT. None starts between the end of an
 integration and the start of the estimator that reads it. An integration
 counts admitted frames only, so frames that left the FIR before a load never
-enter an estimate, and its first frame is admitted after its boundary. A new epoch reaches u_xspec
-about 2.2 frames after its load. The estimator reads the completed bank only
-after its last write-back.
+enter an estimate, and its first frame is admitted after its boundary. A new
+epoch reaches u_xspec about 2.2 frames after its load. The estimator reads
+the completed bank only after its last write-back.
 
 A FIT that loads drops the integration beside it, running or completed, since
 its frames left the FIR before the load. The integration after the LOAD and
@@ -664,9 +664,10 @@ cycle of FIT in STATUS and the end of the previous fit, at the next frame
 boundary at which the estimator clock runs (211 cycles after STATUS first
 shows FIT in a steady stream). A fit of low weight stores its result and ends
 4,468 cycles after the estimator starts, and a passing fit 4,504 cycles after
-it. Where no FIT precedes, STATUS therefore shows FIT for 4,471 to 4,726
-cycles for a fit of low weight and for 4,507 to 4,762 cycles for a passing
-fit (4,679 and 4,715 in a steady stream).
+it. For a FIT that neither follows nor precedes another at once, STATUS
+therefore shows FIT for 4,471 to 4,726 cycles for a fit of low weight and
+for 4,507 to 4,762 cycles for a passing fit (4,679 and 4,715 in a steady
+stream).
 
 With LOOP_SHIFT = 0 a fit corrects the whole measured error in one load, since
 a lag of tau samples gives a correction of 64 tau steps. Each further step of
