@@ -322,7 +322,7 @@ patches and release 2.0 holds in tb/ and model/.
    * - DR-27
      - Lower above upper: the phase table said a FIT ends in LOAD unless the weight is low, and two rows of the window table applied at once.
      - low
-     - FIT ends in WAIT on low weight or lower above upper; the limited row is for lower <= upper only
+     - A FIT of low weight or with lower above upper loads nothing and is followed by no LOAD or WAIT; the limited row is for lower <= upper only
      - ``loop_fast``: lower 900, upper 200 over two fits, phase never LOAD, bit 6 set, bit 2 clear; ``loop_vectors``: window_empty case
    * - DR-28
      - The loop opened during a FIT and DELAY 700 applied before the correction forms: the delay that the target uses was not stated, and bit 6 differs (550 at FIT start leaves it clear, 700 sets it).

@@ -51,7 +51,7 @@ u_fft            front      15,000  256-point radix-2^2 single-delay-feedback FF
 u_reorder        spectral   700     ping-pong buffer, reads bins k and 256 - k in turn
 u_pair           spectral   800     I[k] and Q[k] from X[k] and X[256 - k]
 u_combiner       spectral   5,000   USB and LSB bins from I[k] + G Q[k], output pipeline
-u_xspec          tracking   3,000   cross-spectrum accumulation into two alternating banks
+u_xspec          tracking   3,000   cross-spectrum accumulation into one bank while the other is read
 u_estimator      estimator  3,000   per-bin phase and magnitude, phase-slope fit, new delay
 u_regs, u_power  always-on  1,000   register map, table access, modes, loop schedule, enables, port registers
 u_ring           clk_ring   500     register ring node and handshake to clk_smp
@@ -285,7 +285,8 @@ while frames flow.
 
 u_xspec accumulates I[k] conj(Q[k]) over admitted frames. A frame is admitted
 when it is good, its epoch equals the current epoch of u_fir at its bin 0, and
-u_power is in INTEGRATE with fewer than M frames admitted::
+an integration runs (in INTEGRATE or beside a FIT) with fewer than M frames
+admitted::
 
     p.re = I.re * Q.re + I.im * Q.im          (33 bits)
     p.im = I.im * Q.re - I.re * Q.im
@@ -312,7 +313,8 @@ dropped, or by any earlier one, are overwritten before they are read. Every
 -2,147,483,648 or above 2,147,483,647, where bits 32 and 31 differ, which is
 twice the largest sum. The saturation flag can therefore never be set.
 
-The two 1P 256x64 banks alternate per integration, bank 0 first after reset.
+Of the two 1P 256x64 banks, each integration writes the one that the
+estimator does not read, bank 0 first after reset.
 Words 0 to 127 are used, with C.re in bits 63:32 and C.im in bits 31:0. The
 single port reads on even cycles and writes back on odd cycles, three cycles
 after the read (read, DOUT register, 32-bit add, write). The port is then busy
@@ -681,8 +683,9 @@ updates LOOP_WEIGHT, LOOP_MEAN and STATUS bits 2 and 6. It loads nothing if
 the loop stopped at any time after the FIT began, even when the loop runs
 again before the FIT ends. A load already handed to u_fir is applied. When
 the loop is open the delay comes from the DELAY register, and each DELAY write
-loads it at the next frame start of the FIR. A closed loop starts with
-INTEGRATE once any pending load has been applied.
+loads it at the next frame start of the FIR. A closed loop starts with an
+integration once any pending load has been applied, beside a FIT that began
+before the loop stopped where one still runs.
 
 7.1 Delay Window
 ----------------
