@@ -236,8 +236,24 @@ hand-off tasks                22 of 23  23 of 23
 
 Setup fell by 0.17 ns, and the worst path moved from the FFT
 (u_fft.twiddle3_re_part14_q[13] on final-22) to u_xspec's accumulation from
-a bank's read data; the path was not traced further. The clock slew leaves
-41 ps of the clock check's 150 ps.
+a bank's read data. The clock slew leaves 41 ps of the clock check's 150 ps.
+
+That path was read from final-23's setup report at slow in func
+(timing/func/slow_1p08V_125C/setup.rpt) and its cells' places from the
+database in an OpenROAD session. Its start is bank 1's read-data register
+for bit 33, an sg13g2_sdfrbpq_1 at x 1,254 um in front of the bank's pins,
+where flow/dout_registers.tcl holds it; its end is the accumulator register
+u_xspec.total_re_5[32] at x 744 um. The register's output net carries
+149.5 fF to an sg13g2_o21ai_1 of the adder at x 693 um, about 560 um west:
+the clock-to-output takes 0.912 ns with a 0.774 ns slew, and that gate 0.773
+ns, 1.685 of the path's 6.113 ns of data delay. The carry chain behind it
+takes 4.43 ns through 24 gates. The launch clock arrives 0.31 ns after the
+capture clock (2.444 against 2.131 ns), and the launch leaf
+clkbuf_leaf_16_clk_tracking_tap sits behind the ECO round's trim
+clk_eco_trim_26 (0.14 ns); reconvergence pessimism gives 0.163 ns back. The
+flow's repair neither resized the register nor buffered its net. A larger register or a buffer on that net would shorten the first two
+stages; no run has tried it. The next paths are bit 31 from the same
+register (+0.382 ns) and u_xspec.bank_4 to total_im_5[32] (+0.442 ns).
 
 3.4 Release
 -----------
