@@ -333,22 +333,25 @@ clock tree and in the FFT first (run final-6).
 
 The power of one instance at the typical corner (1.20 V, 25 C) in each
 operating state is listed below, from sign-off's power check on the release
-1.1 database with the activity of a testbench run over the given window
-(runs/power_states.rst).
+2.0 database with the activity of a testbench run over the given window
+(runs/power_states.rst, section 8).
 
-======================================  =================  ========  ==========================
-State                                   Run                Power     Window
-======================================  =================  ========  ==========================
-RUN, loop closed (integration and fit)  state-1.1 loop     121.7 mW  one loop round, 53.0 us
-RUN, loop open, samples streaming       state-1.1 stream   114.3 mW  10.8 us of streaming
-Workload (mostly HOLD, tables loading)  final-6            72.0 mW   whole workload run
-STANDBY                                 state-1.1 standby  4.0 mW    63.0 us
-======================================  =================  ========  ==========================
+======================================  ==================  ========  ==============================
+State                                   Run                 Power     Window
+======================================  ==================  ========  ==============================
+RUN, loop closed (integration and fit)  state-2.0b loop     124.5 mW  one loop round, 53.0 us
+RUN, loop open, samples streaming       state-2.0b stream   114.8 mW  10.8 us of streaming
+Workload (mostly HOLD, tables loading)  final-23            72.5 mW   whole workload run
+STANDBY                                 state-2.0b standby  4.2 mW    77.9 us
+======================================  ==================  ========  ==============================
 
-The chip's power budget should carry RUN with the loop closed, 121.7 mW for
-each instance. The workload figure is the one held to the specification's
-limit of 78 mW. Slow and fast corners, HOLD and DRAINING alone, and glitch
-power were not measured.
+The chip's power budget should carry RUN with the loop closed, 124.5 mW for
+each instance. The loop round runs with INT_FRAMES = 8 and a load in each
+round. With fits that load nothing the FITs follow at once and the
+estimator's clock runs most of the time, so the mean is expected to be
+higher; it was not measured. The workload figure is the one held to the
+specification's limit of 78 mW. Slow and fast corners, HOLD and DRAINING
+alone, and glitch power were not measured.
 
 ============
 5. Placement

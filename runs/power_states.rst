@@ -264,5 +264,91 @@ STANDBY                 state-2.0a standby  4.31    2.03   2.19        0.00   0.
 The clock accounts for most of the rise: final-20's tree carries 661 trim
 buffers of sg13g2_buf_8 (6.48 mW on the workload, run record "Release 2.0",
 section 4). The static drop with the loop closed is 0.199%. These figures are
-those of release 2.0's first run, which misses the power goal; they were not
-measured again on a later run.
+those of release 2.0's first run, which misses the power goal; section 8
+gives them on final-23.
+
+
+8. Release 2.0 on final-23 (state-2.0b)
+=======================================
+
+The RTL of final-23 runs the next integration beside each FIT (commit
+6980534), so the windows were checked again by the rule of section 2 before
+the runs: the locked testbench at commit 3c3791c, built with Verilator in a
+scratch folder with a monitor of u_power's state, loop phase, integration and
+fit state machines and the four enable registers, ran loop_vectors, workload
+and ring at seed 1 (BENCH PASS each). The runs end at the same times as in
+section 7 (1,085,751.8, 533,639.5 and 86,481.1 ns). The workload run enters
+RUN at 484,159.8 ns and DRAINING at 524,133.5 ns, and the ring run never
+leaves STANDBY, as before. The loop window still holds one round, with the
+integration beside the FIT added. Times follow section 7's convention (the
+gated clock's first edge), in ns.
+
+==============================================================  =========
+Event                                                           Time (ns)
+==============================================================  =========
+window opens                                                    546,500
+tracking enable rises                                           546,502.3
+INTEGRATE                                                       546,509.4
+FIT                                                             563,286.0
+estimator enable rises                                          564,785.8
+estimator starts, with the integration beside it                564,792.9
+integration beside the FIT complete, waiting for the estimator  579,741.1
+LOAD, which drops that integration                              596,960.5
+tracking and estimator enables fall                             597,696.1
+WAIT                                                            597,796.1
+window closes                                                   599,520
+tracking enable rises for the next round                        599,524.5
+==============================================================  =========
+
+The tracking gate's clock runs 96.6% and the estimator gate's 62.1% of the
+window, as in section 2.1. The three configurations ran unchanged on
+final-23's database (variant base_eco; the database hash in report.json
+equals that of final-23's run) at commit 3c3791c::
+
+    signoff run signoff/sbs_loop.toml --only power,ir -D variant=base_eco -j 2 --out build/state23/loop
+    signoff run signoff/sbs_standby.toml --only power -D variant=base_eco -j 2 --out build/state23/standby
+    signoff run signoff/sbs_stream.toml --only power -D variant=base_eco -j 2 --out build/state23/stream
+
+The power checks took 181, 155 and 167 s and the ir check 552 s. Every check
+that ran passed, with 100% of 240,441 pins annotated in each run. The workload
+row is final-23's own power check. The figures are in mW.
+
+======================  ==================  ======  =====  ==========  =====  =============  ========
+State                   Run                 Total   Clock  Sequential  Macro  Combinational  final-20
+======================  ==================  ======  =====  ==========  =====  =============  ========
+RUN, loop closed        state-2.0b loop     124.52  23.24  63.04       20.35  17.89          130.13
+RUN, loop open          state-2.0b stream   114.85  20.09  59.97       19.10  15.68          122.55
+workload (mostly HOLD)  final-23            72.45   19.06  40.19       10.44  2.76           79.74
+STANDBY                 state-2.0b standby  4.22    1.93   2.20        0.00   0.09           4.31
+======================  ==================  ======  =====  ==========  =====  =============  ========
+
+Leakage is 0.07 mW in every run. The clock falls by 7.1 mW with the loop
+closed and by 7.3 mW on the workload against final-20, whose tree carried
+661 trims of sg13g2_buf_8; final-23's tree has 52 trims of sg13g2_buf_2,
+and its ECO round 48 leaf trims and 17 sink buffers. Macro power with the
+loop closed rises from 19.74 to 20.35 mW: both cross-spectrum banks now draw
+power in the window (0.60 and 0.67 mW in power/instances.tsv), since the
+integration beside the FIT writes the bank that the estimator does not read,
+where section 2.1 found bank 1 alone in use. Neither bank draws power in the
+streaming window.
+
+Summed by unit from power/instances.tsv (clock buffers and the flow's
+buffers outside the units), the closed loop adds 9.67 mW to streaming:
+u_xspec 5.49 mW, u_estimator 2.47 mW, u_fir 0.99 mW (the load), and the
+clock buffers and top level 3.64 mW, while u_fft draws 2.30 mW less on the
+loop vectors than on the workload's samples and the other units 0.62 mW
+less.
+
+The static drop with the loop closed is 0.306% (3.67 mV at
+clkbuf_3_4_0_clk_spectral_tap) on VDD and 0.13% on VSS, against 3%. The
+chip's budget should carry RUN with the loop closed, 124.5 mW for each
+sbs_top at the typical corner (state-2.0b loop), above release 1.1's
+121.7 mW.
+
+Not measured in state-2.0b: the slow and fast corners and glitch power; the
+peak within a round; HOLD and DRAINING alone; the runs loop and loop_fast;
+and a closed loop without loads. With a small INT_FRAMES and fits that load
+nothing, the FITs follow at once (marseille-sbs Block Specification, section
+7), so the estimator's clock runs for most of the time rather than 62.1% of
+it, and the mean is expected to lie above the loop figure; it was not
+windowed.

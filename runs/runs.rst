@@ -100,6 +100,7 @@ base-23     45ec107       GDS                 +0.201  0       \-      0         
 eco-23      3fff3ad       ECO, GDS            +0.341  0       +0.066  \-        0    \-          banks_skew.rst
 final-23    3fff3ad       ECO, --record       +0.341  0       +0.066  \-        0    1,171,090   banks_skew.rst
 release-6   39b6f7d       ECO, --release      +0.341  0       +0.066  \-        0    1,171,090   banks_skew.rst
+state-2.0b  3c3791c       power by state      \-      \-      \-      \-        \-   \-          power_states.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built

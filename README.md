@@ -188,21 +188,24 @@ ECO round's 48 leaf trims and 17 sink buffers (sg13g2_buf_2 and
 sg13g2_buf_4), which bring the early clk_smp leaves within 0.354 ns of the
 latest.
 
-The power in each operating state, from sign-off's power check on the
-windows of the testbench taken again for release 2.0 (runs/power_states.rst,
-section 7), on final-20's database, is listed below in mW.
+The power in each operating state, from sign-off's power check on
+windows of the testbench, checked again against the present RTL, on
+final-23's database (run state-2.0b at commit 3c3791c, runs/power_states.rst,
+section 8), is listed below in mW.
 
-| State | Run | 1.1 | 2.0 (final-20) |
+| State | Run | 1.1 | 2.0 (final-23) |
 |---|---|---|---|
-| RUN, loop closed (one integration and fit round) | state-1.1, state-2.0a loop | 121.67 | 130.13 |
-| RUN, loop open, samples streaming | state-1.1, state-2.0a stream | 114.33 | 122.55 |
-| Workload (locked goal; mostly HOLD) | final-6, final-20 | 71.98 | 79.74 |
-| STANDBY | state-1.1, state-2.0a standby | 3.99 | 4.31 |
+| RUN, loop closed (one round: integration, FIT with the next integration beside it, LOAD, WAIT) | state-1.1, state-2.0b loop | 121.67 | 124.52 |
+| RUN, loop open, samples streaming | state-1.1, state-2.0b stream | 114.33 | 114.85 |
+| Workload (locked goal; mostly HOLD) | final-6, final-23 | 71.98 | 72.45 |
+| STANDBY | state-1.1, state-2.0b standby | 3.99 | 4.22 |
 
-The clock accounts for most of the rise in every state (30.36 against 22.80
-mW with the loop closed). The static drop with the loop closed is 0.199%.
-Release 1.2's chip budget of 121.7 mW per instance does not cover release
-2.0's first run.
+With the loop closed release 2.0 draws 2.85 mW more than release 1.1:
+in the power check's split, macro 0.61 mW (both cross-spectrum banks are
+written in a round, one of them beside the FIT), sequential 0.99 mW,
+combinational 0.81 mW and clock 0.44 mW. The
+static drop with the loop closed is 0.306%. The chip's budget should carry
+124.5 mW per instance, above release 1.2's 121.7 mW.
 
 ## Status
 
@@ -242,6 +245,9 @@ Closed:
   are split before the branches are balanced, and the ECO round balances
   on sign-off's extraction; the trunk report gives 2.509 ns and 0.354 ns at
   slow, 1.130 ns and 0.190 ns at fast.
+* Power by state on final-23 (run state-2.0b), with the testbench windows
+  checked against the present RTL: 124.52 mW with the loop closed, 114.85 mW
+  streaming and 4.22 mW in STANDBY at typical (section Power).
 * Spare islands (flow/spares.tcl, specification section 11), off the scan
   chains, with tie nets of at most 8 loads and their flops on leaves of their
   region's tree.
@@ -268,10 +274,11 @@ Open and known weaknesses:
 * The rtl check's random difference at u_fft.write_data_q[1] (final-20 and
   final-21) did not occur on base-22, final-22 or final-23; its cause was
   not found.
-* The power by state was measured on final-20 (runs/power_states.rst,
-  section 7), before the loop repairs, the integration beside each FIT and
-  the trims' removal; the windows of signoff/sbs_loop.toml were not taken
-  again for the present RTL, whose closed loop integrates beside each FIT.
+* Setup's worst path (+0.341 ns) starts at bank 1's read-data register,
+  an sg13g2_sdfrbpq_1 held at the bank's pins that drives 149.5 fF to the
+  accumulator about 560 um away (1.69 ns in its first two stages), and its
+  launch leaf sits behind an ECO trim (run record runs/banks_skew.rst,
+  section 3.3). No run has tried a larger driver there.
 * No metal-only change has been tried on the spare cells. The estimator
   and always-on regions have 6 and 3 spare flops, and clk_ring none.
 * The density rules were not run: the block has no metal fill, which is left
@@ -280,7 +287,9 @@ Open and known weaknesses:
   the chip was not tried at chip level. The abstract's wire areas per pin
   count bends twice and leave vias out.
 * The power by state comes from windows of the testbench at the typical
-  corner only; the decoupling cells' benefit is not measured.
+  corner only; the decoupling cells' benefit is not measured. A closed loop
+  whose fits load nothing, where the FITs follow at once and the estimator's
+  clock runs most of the time, was not windowed.
 
 ## Release 1.2
 
