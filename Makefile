@@ -153,6 +153,31 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(ECO_TCL) $(BASE_SPEF)/repor
 	    $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
+# ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+# Joins placed spare cells to signal nets on a routed database (by default
+# the timing ECO's) and routes the changed nets again, in a variant of its
+# own. METAL_EDITS lists the edits; signoff/sbs_metal.toml holds the result
+# to the start database's base layers, placement and logic.
+METAL_START   ?= $(ECO_VARIANT)
+METAL_VARIANT ?= $(METAL_START)_metal
+METAL_EDITS   ?= $(ROOT)/flow/metal_edits.tcl
+START_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(METAL_START)
+METAL_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(METAL_VARIANT)
+
+.PHONY: metal-eco
+
+metal-eco: $(METAL_RESULTS)/6_final.gds
+
+$(METAL_RESULTS)/6_final.gds: $(START_RESULTS)/6_final.gds $(ROOT)/flow/metal_eco.tcl $(ROOT)/flow/eco_route.tcl $(METAL_EDITS)
+	mkdir -p $(METAL_RESULTS)
+	cp $(START_RESULTS)/scan_chains.txt $(METAL_RESULTS)/scan_chains.txt
+	SBS_METAL_SOURCE=$(START_RESULTS)/6_final.odb SBS_METAL_SDC=$(START_RESULTS)/6_1_fill.sdc \
+	    SBS_METAL_EDITS=$(METAL_EDITS) \
+	    $(ORFS) FLOW_VARIANT=$(METAL_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal
+	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) do-6_report do-gds
+
 # The estimator's window comparisons against the 18-bit sums that they
 # stand for, for every input; the form with one term inverted must fail
 .PHONY: window-proof
