@@ -562,7 +562,7 @@ its workload power is 0.32 mW higher.
 --------------------------------------
 
 Release 2.0 carries 40 spare islands on a grid of 259.7 x 275.2 um over the
-core, 664 spare cells and 240 tie cells in all (marseille-sbs Block
+core, 661 spare cells and 240 tie cells in all (marseille-sbs Block
 Specification, section 11). Each island holds 15 gates (three nand2_1, two
 nor2_1, inv_1, inv_2, a21oi_1, o21ai_1, nand3_1, xnor2_1, xor2_1, buf_2,
 buf_8 and mux2_1) and one to three spare scan registers (sg13g2_sdfrbpq_1),
@@ -581,6 +581,13 @@ tenth of the clk_smp period at slow. A spare register taken into use is not
 covered by scan, and the chains and their patterns stay as they are. Such a
 change alters the block's netlist, so the chip takes new views of the block
 from it (section 1).
+
+The project's build applies such a change with ``make metal-eco`` and signs
+it off with sign-off's frozen check against the start database, which keeps
+base layers, placement, logic and clock tree. Trial mo1 on release 2.0's
+database took the spare sg13g2_buf_8 of island c4r0 into a read-data net of
+u_xspec: no cell was added, removed, moved or resized, 83 nets were routed
+again, and DRC, LVS, equivalence and timing passed (runs/metal_eco.rst).
 
 ======================
 7. Register Ring Chain

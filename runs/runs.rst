@@ -101,6 +101,8 @@ eco-23      3fff3ad       ECO, GDS            +0.341  0       +0.066  \-        
 final-23    3fff3ad       ECO, --record       +0.341  0       +0.066  \-        0    1,171,090   banks_skew.rst
 release-6   39b6f7d       ECO, --release      +0.341  0       +0.066  \-        0    1,171,090   banks_skew.rst
 state-2.0b  3c3791c       power by state      \-      \-      \-      \-        \-   \-          power_states.rst
+mo1         faa44b7\*     metal ECO, GDS      \-      \-      \-      \-        0    \-          metal_eco.rst
+metal1      faa44b7\*     sign-off, frozen    +0.441  0       +0.067  \-        0    1,171,090   metal_eco.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
@@ -217,3 +219,10 @@ eco-23 ``make eco`` on it, final-23 ``make signoff SIGNOFF_VARIANT=base_eco
 SIGNOFF_FLAGS=--record`` on eco-23 (SIGNOFF PASS, 30 checks; TRUNK PASS) and
 release-6 the release run on the same database (runs/banks_skew.rst,
 section 3).
+
+state-2.0b is the power by state on final-23's database with the windows
+checked against the present RTL (runs/power_states.rst, section 8). mo1 is
+``make metal-eco`` on final-23 with flow/metal_eco.tcl, flow/metal_edits.tcl
+and the target, then uncommitted on top of faa44b7, and metal1 ``signoff run
+signoff/sbs_metal.toml`` on it (31 checks passed, record failed: no row for
+the trial in runs/signoff.csv; runs/metal_eco.rst).

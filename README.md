@@ -119,6 +119,14 @@ release 1.x, and changes the following, each for a reason found on release
   before the branches are balanced (commit 45ec107), and the ECO round
   balances clk_smp on sign-off's extraction to a spread of 0.35 ns (commit
   3fff3ad; runs/banks_skew.rst, section 2).
+* A metal-only change on the spare cells (trial mo1, `make metal-eco`, run
+  record runs/metal_eco.rst): the spare sg13g2_buf_8 of island c4r0 takes
+  the adder loads of setup's worst start register on final-23. Sign-off
+  with the frozen check against final-23 (signoff/sbs_metal.toml) passed 31
+  checks, among them frozen (no cell added, removed, moved or resized, base
+  layers unchanged, 83 nets rerouted), DRC, LVS, equiv and rtl; only record
+  failed, as mo1 has no row in runs/signoff.csv. Setup rose from +0.341 to
+  +0.441 ns (that path +0.919 ns); trunk report and scan shift pass.
 * Spare islands for metal-only changes (flow/spares.tcl, marseille-sbs Block
   Specification, section 11): 40 islands of 15 gates and one to three scan flops
   each, with their own tie cells, over every clock region and the always-on
@@ -279,8 +287,11 @@ Open and known weaknesses:
   accumulator about 560 um away (1.69 ns in its first two stages), and its
   launch leaf sits behind an ECO trim (run record runs/banks_skew.rst,
   section 3.3). No run has tried a larger driver there.
-* No metal-only change has been tried on the spare cells. The estimator
-  and always-on regions have 6 and 3 spare flops, and clk_ring none.
+* The metal-only trial mo1 keeps the function; no change of function and
+  no spare flop has been tried on the spare cells. mo1 is not the release
+  and was not run with `--record`, so its sign-off ends with the record
+  check failed. The estimator and always-on regions have 6 and 3 spare
+  flops, and clk_ring none.
 * The density rules were not run: the block has no metal fill, which is left
   to the chip. The static drop assumes the chip's TopMetal2 straps at the
   offset of doc/integration.rst, section 4. The placement halo of 10 um for
@@ -468,6 +479,7 @@ Other targets:
 | `make route`, `make finish` | global routing with timing and antenna repair and decaps, detailed routing, fill, final report, GDS |
 | `make signoff` | every stage that changed, `signoff run signoff/sbs.toml` on the routed base, the project's own scripts on it and the hand-off views; `SIGNOFF_FLAGS=--release` or `--record` is passed on, and `SIGNOFF_VARIANT` names an ECO round's database instead |
 | `make eco` | one round on sign-off's extraction of the routed base (variant base_eco): clk_smp balance (flow/eco_balance.tcl) and timing repair, for a residue that the flow leaves |
+| `make metal-eco` | a metal-only change on a routed database (METAL_START, by default base_eco): flow/metal_eco.tcl joins the spare cells that flow/metal_edits.tcl names to signal nets and routes again, into variant base_eco_metal; `signoff run signoff/sbs_metal.toml -D variant=base_eco_metal` signs it off with the frozen check against base_eco |
 | `make handoff` | hand-off views of the final database into build/handoff |
 | `make power-sources` | writes signoff/power_sources.toml, the IR-drop feed points at the chip's TopMetal2 crossings, from the floorplan |
 | `make negative` | each own check run on a bad input, which it must fail |
