@@ -676,8 +676,14 @@ open:
   margins; no chip-level run has tried it.
 * The orientation of each of the four instances is for the chip floorplan to
   decide.
-* The kit's density rules were not run: the block has no metal fill, which
-  is left to the chip.
+* The block has no fill, which is left to the chip. Without it, the kit's
+  density rules fail on Metal2 to Metal5 (10.2 to 15.2% of the die against
+  35%, and under 25% in 800 um windows), TopMetal1 (5.9% against 25%) and
+  TopMetal2 (0%); Activ (37.3%), GatPoly (22.8%) and Metal1 (36.7%) pass
+  (run density1, runs/density.rst). The chip's fill on the merged layout
+  must cover the block's area, since the abstract blocks Metal1 to Metal5
+  and TopMetal1 over it; its effect on the block's timing was not
+  measured.
 * The wire areas of the abstract's antenna data count bends twice and leave
   vias out (section 1).
 * The power by state of section 4.1 is at the typical corner only, and the

@@ -103,6 +103,7 @@ release-6   39b6f7d       ECO, --release      +0.341  0       +0.066  \-        
 state-2.0b  3c3791c       power by state      \-      \-      \-      \-        \-   \-          power_states.rst
 mo1         faa44b7\*     metal ECO, GDS      \-      \-      \-      \-        0    \-          metal_eco.rst
 metal1      faa44b7\*     sign-off, frozen    +0.441  0       +0.067  \-        0    1,171,090   metal_eco.rst
+density1    0747c1a       sign-off, density   \-      \-      \-      \-        \-   \-          density.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
@@ -225,4 +226,6 @@ checked against the present RTL (runs/power_states.rst, section 8). mo1 is
 ``make metal-eco`` on final-23 with flow/metal_eco.tcl, flow/metal_edits.tcl
 and the target, then uncommitted on top of faa44b7, and metal1 ``signoff run
 signoff/sbs_metal.toml`` on it (31 checks passed, record failed: no row for
-the trial in runs/signoff.csv; runs/metal_eco.rst).
+the trial in runs/signoff.csv; runs/metal_eco.rst). density1 is sign-off's drc check
+with the kit's density rules on final-23 (signoff/sbs_density.toml; 10 density
+rules fail without fill; runs/density.rst).

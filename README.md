@@ -292,8 +292,12 @@ Open and known weaknesses:
   and was not run with `--record`, so its sign-off ends with the record
   check failed. The estimator and always-on regions have 6 and 3 spare
   flops, and clk_ring none.
-* The density rules were not run: the block has no metal fill, which is left
-  to the chip. The static drop assumes the chip's TopMetal2 straps at the
+* The block has no fill, which is left to the chip, and fails the kit's
+  density rules without it (run density1, signoff/sbs_density.toml, run
+  record runs/density.rst): Metal2 to Metal5 at 10 to 15% against 35%, also
+  in 800 um windows, TopMetal1 at 5.9% and TopMetal2 at 0% against 25%;
+  Activ, GatPoly and Metal1 pass. The effect of the chip's fill on the
+  block's timing was not measured. The static drop assumes the chip's TopMetal2 straps at the
   offset of doc/integration.rst, section 4. The placement halo of 10 um for
   the chip was not tried at chip level. The abstract's wire areas per pin
   count bends twice and leave vias out.
@@ -361,8 +365,8 @@ runs/signoff.csv. `signoff run signoff/sbs.toml --release` (release-3) on
 the same database ended in SIGNOFF PASS with 31 checks passed, none open; it
 leaves the kit's extra DRC decks out at this size (590 rules, 0 markers),
 which final-6 ran. The hand-off views in build/handoff were
-rebuilt from this database by the same run, and doc/integration.rst gives
-their figures. Not signed off: the kit's density rules, which need the chip's
+rebuilt from this database by the same run, and doc/integration.rst,
+section 6.5, gives their main figures beside release 1.2's and 2.0's. Not signed off: the kit's density rules, which need the chip's
 fill.
 
 ## Release 1.0
@@ -485,6 +489,7 @@ Other targets:
 | `make negative` | each own check run on a bad input, which it must fail |
 | `make window-proof` | Yosys's sat proves the estimator's window comparisons equal to 18-bit sums for every input, and must fail on a spoiled form |
 | `make trunk-report` | insertion, skew and enable slack per region at both corners |
+| `signoff run signoff/sbs_density.toml --only drc -D variant=base_eco` | the kit's density rules on the block without fill, which fail (runs/density.rst) |
 | `signoff run signoff/sbs_loop.toml --only power,ir` | power and drop in RUN with the loop closed (also sbs_stream.toml, sbs_standby.toml; runs/power_states.rst) |
 | `openroad -python -exit flow/power_groups.py ODB TABLE OUT` | sign-off's per-instance power summed by group and clock region |
 | `openroad -python -exit flow/bank_nets.py ODB` | wire length of the cross-spectrum banks' nets and of the read port |
