@@ -119,14 +119,6 @@ release 1.x, and changes the following, each for a reason found on release
   before the branches are balanced (commit 45ec107), and the ECO round
   balances clk_smp on sign-off's extraction to a spread of 0.35 ns (commit
   3fff3ad; runs/banks_skew.rst, section 2).
-* A metal-only change on the spare cells (trial mo1, `make metal-eco`, run
-  record runs/metal_eco.rst): the spare sg13g2_buf_8 of island c4r0 takes
-  the adder loads of setup's worst start register on final-23. Sign-off
-  with the frozen check against final-23 (signoff/sbs_metal.toml) passed 31
-  checks, among them frozen (no cell added, removed, moved or resized, base
-  layers unchanged, 83 nets rerouted), DRC, LVS, equiv and rtl; only record
-  failed, as mo1 has no row in runs/signoff.csv. Setup rose from +0.341 to
-  +0.441 ns (that path +0.919 ns); trunk report and scan shift pass.
 * Spare islands for metal-only changes (flow/spares.tcl, marseille-sbs Block
   Specification, section 11): 40 islands of 15 gates and one to three scan flops
   each, with their own tie cells, over every clock region and the always-on
@@ -256,6 +248,15 @@ Closed:
 * Power by state on final-23 (run state-2.0b), with the testbench windows
   checked against the present RTL: 124.52 mW with the loop closed, 114.85 mW
   streaming and 4.22 mW in STANDBY at typical (section Power).
+* A metal-only change on the spare cells, tried on final-23 (trial mo1,
+  `make metal-eco`, run record runs/metal_eco.rst), not part of the release:
+  the spare sg13g2_buf_8 of island c4r0 takes the adder loads of setup's
+  worst start register on final-23. Sign-off with the frozen check against
+  final-23 (signoff/sbs_metal.toml) passed 31 checks, among them frozen (no
+  cell added, removed, moved or resized, base layers unchanged, 83 nets
+  rerouted), DRC, LVS, equiv and rtl; only record failed, as mo1 has no row
+  in runs/signoff.csv. Setup rose from +0.341 to +0.441 ns (that path +0.919
+  ns); trunk report and scan shift pass.
 * Spare islands (flow/spares.tcl, specification section 11), off the scan
   chains, with tie nets of at most 8 loads and their flops on leaves of their
   region's tree.
@@ -286,7 +287,9 @@ Open and known weaknesses:
   an sg13g2_sdfrbpq_1 held at the bank's pins that drives 149.5 fF to the
   accumulator about 560 um away (1.69 ns in its first two stages), and its
   launch leaf sits behind an ECO trim (run record runs/banks_skew.rst,
-  section 3.3). No run has tried a larger driver there.
+  section 3.3). The release keeps it; trial mo1 drove the long wire from a
+  spare sg13g2_buf_8 by a metal-only change, which raised that path to
+  +0.919 ns.
 * The metal-only trial mo1 keeps the function; no change of function and
   no spare flop has been tried on the spare cells. mo1 is not the release
   and was not run with `--record`, so its sign-off ends with the record
