@@ -56,11 +56,13 @@ model = ["tb/sbs_sram_models.sv"]
 # ----------------------------------------------------------------------------
 # Benches
 # ----------------------------------------------------------------------------
-# Directed runs of the loop schedule and BAD_FRAMES
+# Directed runs of the loop schedule, BAD_FRAMES, the drain sequence and the
+# edge bins of the fit
 [[extra_bench]]
 top      = "sbs_loop_tb"
 files    = ["tb/sbs_loop_tb.sv"]
-plusargs = ["+test=loop_start", "+test=loop_stop", "+test=int_frames", "+test=standby", "+test=overlap"]
+plusargs = ["+test=loop_start", "+test=loop_stop", "+test=int_frames", "+test=standby", "+test=overlap",
+            "+test=drain", "+test=edge_bins"]
 
 # ----------------------------------------------------------------------------
 # Scan ports

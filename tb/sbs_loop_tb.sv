@@ -1,5 +1,6 @@
 // ============================================================================
-// sbs_loop_tb.sv  directed testbench of the loop schedule and BAD_FRAMES
+// sbs_loop_tb.sv  directed testbench of the loop schedule, BAD_FRAMES, the
+//                 drain sequence and the edge bins of the fit
 // ============================================================================
 // It runs beside sbs_tb and uses the same SRAM models.
 `timescale 1ns/1ps
@@ -765,6 +766,107 @@ module sbs_loop_tb;
   endtask
 
   // ==========================================================================
+  // Drain sequence
+  // ==========================================================================
+  // accept falls at the first frame boundary after a MODE write, and the
+  // drain ends DRAIN_CYCLES later, 221 cycles before the enables can fall at
+  // the next boundary. STATUS is read 110 cycles after the drain: a move to
+  // HOLD must show HOLD there, and a move to STANDBY must still show
+  // DRAINING, never HOLD.
+  localparam int DRAIN_CYCLES = 800;
+  localparam int AFTER_DRAIN  = 110;
+
+  // slot of the boundary at which accept falls after a MODE write
+  task automatic write_mode_timed(input logic [31:0] mode, output longint drain_end);
+    longint executed;
+    longint boundary;
+    wait_source_slot(100 - RING_TAKEN);
+    executed = comb_slot + RING_TAKEN;
+    reg_write(ADDR_MODE, mode);
+    boundary = executed - (executed - BOUNDARY_SLOT) % 256 + 256;
+    drain_end = boundary + DRAIN_CYCLES;
+  endtask
+
+  task automatic expect_state_at(input longint slot, input logic [1:0] state, input string what);
+    logic [31:0] status;
+    wait_source_at(slot - RING_TAKEN, what);
+    reg_read(ADDR_STATUS, status);
+    if (status[1:0] != state)
+      fail($sformatf("%s: STATUS %08h shows power state %0d, expected %0d", what, status, status[1:0], state));
+  endtask
+
+  task automatic run_drain();
+    longint drain_end;
+    power_up();
+    comb_count = 0;
+    comb_slot = 0;
+    source_on = 1;
+
+    enter_run();
+    write_mode_timed(MODE_HOLD, drain_end);
+    expect_state_at(drain_end - 150, PS_DRAINING, "RUN to HOLD, 150 cycles before the drain ends");
+    expect_state_at(drain_end + AFTER_DRAIN, PS_HOLD, "RUN to HOLD, 110 cycles after the drain");
+
+    reg_write(ADDR_MODE, MODE_RUN);
+    wait_power_state(PS_RUN, 4);
+    wait_smp(300);
+    write_mode_timed(MODE_STANDBY, drain_end);
+    expect_state_at(drain_end - 150, PS_DRAINING, "RUN to STANDBY, 150 cycles before the drain ends");
+    expect_state_at(drain_end + AFTER_DRAIN, PS_DRAINING, "RUN to STANDBY, 110 cycles after the drain");
+    wait_power_state(PS_STANDBY, 4);
+    $display("drain: HOLD 110 cycles after the drain, DRAINING there on the way to STANDBY");
+  endtask
+
+  // ==========================================================================
+  // Edge bins of the fit
+  // ==========================================================================
+  // The fit sums the pairs of bins 1 to 127. Two lines in bins 125 and 126,
+  // or in bins 126 and 127, each give one pair of weight; the last pair
+  // (126, 127) must weigh about as much as (125, 126). Bins 125 to 127 lie
+  // together near the band edge, so the FIR treats both pairs alike.
+  task automatic comb_two_lines(input real first, input real second);
+    comb_count = 2;
+    comb_tau = 0.0;
+    comb_frequency[0] = first;
+    comb_frequency[1] = second;
+    comb_phase[0] = 0.0;
+    comb_phase[1] = 1.0;
+    wait_smp(1024);
+  endtask
+
+  task automatic pair_weight(input real first, output logic [31:0] weight);
+    logic [31:0] status;
+    longint      limit;
+    comb_two_lines(first, first + 1.0);
+    clear_window_flag();
+    reg_write(ADDR_LOOP_CTRL, 32'h1);
+    limit = smp_cycles + 12000;
+    do begin
+      if (smp_cycles > limit) fail($sformatf("lines in bins %0.0f and %0.0f: no fit ended in 12000 cycles, STATUS %08h",
+                                              first, first + 1.0, status));
+      reg_read(ADDR_STATUS, status);
+    end while (!status[6] && !status[2]);
+    open_loop();
+    reg_read(ADDR_LOOP_WEIGHT, weight);
+    if (!status[6] || status[2])
+      fail($sformatf("lines in bins %0.0f and %0.0f: the fit fell below THRESHOLD 1, STATUS %08h, LOOP_WEIGHT %0d",
+                     first, first + 1.0, status, weight));
+  endtask
+
+  task automatic run_edge_bins();
+    logic [31:0] inner;
+    logic [31:0] last;
+    loop_setup(1, 1);
+    comb_amplitude = 60.0;
+    reg_write(ADDR_DELAY_WINDOW, EMPTY_WINDOW);
+    pair_weight(125.0, inner);
+    pair_weight(126.0, last);
+    if (last < inner / 2 || inner < last / 2)
+      fail($sformatf("LOOP_WEIGHT %0d for lines in bins 126 and 127, %0d for bins 125 and 126", last, inner));
+    $display("edge_bins: LOOP_WEIGHT %0d for bins 125 and 126, %0d for bins 126 and 127", inner, last);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   longint watchdog_ns;
@@ -808,6 +910,8 @@ module sbs_loop_tb;
       "int_frames": watchdog_ns = 1_500_000;
       "standby":    watchdog_ns = 500_000;
       "overlap":    watchdog_ns = 1_000_000;
+      "drain":      watchdog_ns = 500_000;
+      "edge_bins":  watchdog_ns = 1_500_000;
       default:      watchdog_ns = 0;
     endcase
     configured = 1;
@@ -820,6 +924,8 @@ module sbs_loop_tb;
   initial begin wait (configured); if (test_name == "int_frames") begin run_int_frames(); pass(); end end
   initial begin wait (configured); if (test_name == "standby")    begin run_standby();    pass(); end end
   initial begin wait (configured); if (test_name == "overlap")    begin run_overlap();    pass(); end end
+  initial begin wait (configured); if (test_name == "drain")      begin run_drain();      pass(); end end
+  initial begin wait (configured); if (test_name == "edge_bins")  begin run_edge_bins();  pass(); end end
 
   initial begin
     wait (configured);
