@@ -191,12 +191,13 @@ window-proof:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Rebuilds every stage that changed, runs the sign-off command on the routed
-# base (SIGNOFF_VARIANT names an ECO round's variant instead), then the
+# Rebuilds every stage that changed, runs the sign-off command on the ECO
+# round's database (the release; SIGNOFF_VARIANT=$(FLOW_VARIANT) names the
+# routed base alone, which keeps the residue that the round mends), then the
 # project's own scripts on the same database and the hand-off views. Each
 # runs even when an earlier one fails; the target fails if any did.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command
-SIGNOFF_VARIANT ?= $(FLOW_VARIANT)
+SIGNOFF_VARIANT ?= $(ECO_VARIANT)
 SIGNOFF_OUT     ?= $(BUILD)/signoff/sbs
 SIGNOFF_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/sbs_top/$(SIGNOFF_VARIANT)
 SPEF_LINKS       = $(BUILD)/signoff/spef

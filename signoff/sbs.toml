@@ -7,8 +7,8 @@ include = ["signoff/sbs.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 8
 
-# The final database is the routed base; make signoff passes an ECO round's
-# variant where one is run
+# The variant names the database: base is the routed base, and make signoff
+# passes the ECO round's variant (base_eco), which is the release
 [vars]
 variant = "base"
 

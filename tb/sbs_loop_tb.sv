@@ -769,8 +769,8 @@ module sbs_loop_tb;
   // Drain sequence
   // ==========================================================================
   // accept falls at the first frame boundary after a MODE write, and the
-  // drain ends DRAIN_CYCLES later, 221 cycles before the enables can fall at
-  // the next boundary. STATUS is read 110 cycles after the drain: a move to
+  // drain ends DRAIN_CYCLES later, 222 cycles before the enables fall ahead
+  // of the next boundary. STATUS is read 110 cycles after the drain: a move to
   // HOLD must show HOLD there, and a move to STANDBY must still show
   // DRAINING, never HOLD.
   localparam int DRAIN_CYCLES = 800;
