@@ -16,8 +16,10 @@ marseille-sbs Block Specification and marseille-sbs Interface. Figures marked
 with a run are measured on that run's routed database. The block is delivered
 as release 2.0, the database that ``make signoff SIGNOFF_VARIANT=base_eco``
 builds from commit 3fff3ad (a routed base and one ECO round) and signs off as
-run final-23, with the release run release-6 on the same database at commit
-39b6f7d. Its changes that concern the chip are in sections 5.2 and 6.6.
+run final-23, and that plain ``make signoff`` built again from commit
+bbf6ac2 (run final-24, the same database by its hash), with the release run
+release-6 on the same database at commit 39b6f7d. Its changes that concern
+the chip are in sections 5.2 and 6.6.
 Sections 1 to 9 give the figures of release 2.0 (run final-23 and its
 hand-off views) unless another run is named; section 6.5 sets them beside
 those of releases 1.1 and 1.2.

@@ -104,6 +104,11 @@ state-2.0b  3c3791c       power by state      \-      \-      \-      \-        
 mo1         faa44b7\*     metal ECO, GDS      \-      \-      \-      \-        0    \-          metal_eco.rst
 metal1      faa44b7\*     sign-off, frozen    +0.441  0       +0.067  \-        0    1,171,090   metal_eco.rst
 density1    0747c1a       sign-off, density   \-      \-      \-      \-        \-   \-          density.rst
+fn03        caf07a8       sign-off, function  \-      \-      \-      \-        \-   \-          fault_tests.rst
+base-24     caf07a8       GDS                 \-      \-      \-      0         0    \-          rebuild_24.rst
+base-el24   caf07a8       sign-off, part      +0.457  \-      +0.050  \-        \-   \-          rebuild_24.rst
+eco-24      bbf6ac2       ECO, GDS            +0.341  0       +0.066  \-        0    \-          rebuild_24.rst
+final-24    bbf6ac2       ECO, --record       +0.341  0       +0.066  \-        0    1,171,090   rebuild_24.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
@@ -229,3 +234,12 @@ signoff/sbs_metal.toml`` on it (31 checks passed, record failed: no row for
 the trial in runs/signoff.csv; runs/metal_eco.rst). density1 is sign-off's drc check
 with the kit's density rules on final-23 (signoff/sbs_density.toml; 10 density
 rules fail without fill; runs/density.rst).
+
+fn03 is the function checks of .ci/run with the runs drain and edge_bins
+added to tb/sbs_loop_tb.sv (runs/fault_tests.rst). base-24 is ``make
+finish`` in an empty build folder on a machine without earlier results, base-el24 sign-off's
+electrical and slack checks on it (electrical failed: three SRAM data pins
+over the slew limit), eco-24 the ECO round and final-24 the sign-off run
+that plain ``make signoff SIGNOFF_FLAGS=--record`` ran on it (SIGNOFF PASS,
+30 checks; TRUNK PASS; eco-24's database has the hash of eco-23's;
+runs/rebuild_24.rst).

@@ -37,9 +37,10 @@ ECO round, draws 72.45 mW on the workload against 78 mW, and passes DRC
 with the kit's extra decks, LVS and IR. The project's trunk report on the
 signed-off database gives clk_smp insertion 2.509 ns and skew 0.354 ns at
 slow (1.130 and 0.190 ns at fast), and the hand-off passes all 23 tasks.
-signoff/pending is empty. `make signoff SIGNOFF_VARIANT=base_eco
-SIGNOFF_FLAGS=--release` rebuilds the whole of it from a clean checkout: the
-flow, sign-off's extraction of the base, the ECO round and the sign-off run.
+signoff/pending is empty. `make signoff SIGNOFF_FLAGS=--release` rebuilds
+the whole of it from a clean checkout: the flow, sign-off's extraction of the
+base, the ECO round and the sign-off run. `SIGNOFF_VARIANT=base` signs off the
+routed base alone, which fails electrical (section Status).
 
 ## Targets and results
 
@@ -48,13 +49,17 @@ is `make signoff SIGNOFF_VARIANT=base_eco SIGNOFF_FLAGS=--record` at commit
 3fff3ad with the documents still open (no input of the layout among them),
 on the ECO round eco-23 (`make eco`) of the routed base that `make finish`
 built from commit 45ec107 in a build folder with no synthesis or flow
-results (run base-23; RTL of 6980534). The last column gives release 1.2's figure (final-14, commit
-69e0d17).
+results (run base-23; RTL of 6980534). final-24, plain `make signoff
+SIGNOFF_FLAGS=--record` at commit bbf6ac2 in an empty build folder on
+a machine without earlier results, rebuilt the same database (eco-24 has the hash of eco-23)
+and gave the same figures, with the two runs of tb/sbs_loop_tb.sv that
+commit caf07a8 adds (run record runs/rebuild_24.rst). The last column gives
+release 1.2's figure (final-14, commit 69e0d17).
 
 | Target | Limit | Release 2.0 (final-23) | Run | Release 1.2 |
 |---|---|---|---|---|
 | Samples and bins per cycle (sustained workload) | 1.0 | 1.0 and 1.0 | final-23, bench | 1.0 and 1.0 |
-| Testbench runs passing | 12 of 12 | 12 of 12 (bench 17 of 17 items), and the 5 runs of tb/sbs_loop_tb.sv in coverage and mutants | final-23, bench, coverage | 12 of 12 |
+| Testbench runs passing | 12 of 12 | 12 of 12 (bench 17 of 17 items), and the 7 runs of tb/sbs_loop_tb.sv in coverage and mutants (5 in final-23) | final-23 and final-24, bench, coverage | 12 of 12 |
 | Mutants caught, all modules and control | 85% and 70% | 90.0% and 90.0% (the design's bench alone: 90.0% and 85.0%) | final-23, mutants | 90.0% and 90.0% |
 | Line and branch coverage | 90% | 99.46% and 98.94% (the design's bench alone: 99.2% and 98.7%) | final-23, coverage | 99.3% and 98.9% |
 | Synthesised cells (logic, without ABC buffers) | 99,000 (1.5 x the cells setting of 66,000) | 60,470 logic, 68,386 synthesised; size passes | final-23, size | 60,465 and 68,408 |
@@ -103,9 +108,9 @@ release 1.x, and changes the following, each for a reason found on release
   the routed base meets setup (base-22, base-23). The flow's hold estimate at
   SRAM input pins came out 0.11 to 0.16 ns short of sign-off's, so the
   flow's constraints give the SRAM clock pins 0.20 ns of hold uncertainty
-  instead of 0.05 ns (commit 7183686). `make signoff` routes the whole block
-  once; `make eco` mends a residue on sign-off's extraction and balances
-  clk_smp there (eco-23: 130 hold buffers, 11 buffers against slew, 48
+  instead of 0.05 ns (commit 7183686). The flow routes the whole block
+  once; `make eco`, which `make signoff` runs, mends a residue on sign-off's
+  extraction and balances clk_smp there (eco-23: 130 hold buffers, 11 buffers against slew, 48
   trims ahead of early leaves and 17 ahead of single sinks).
 * The loop and BAD_FRAMES repairs of commit 3b3680e (section RTL freeze,
   run record runs/loop_repairs.rst), with their directed tests in
@@ -220,6 +225,12 @@ Closed:
   release-6 (`--release`, SIGNOFF PASS, 31 checks), with the trunk report passing
   at both corners and the hand-off passing all 23 tasks. signoff/pending is
   empty.
+* `make signoff` signs off the ECO round's database, the release, by
+  default (commit bbf6ac2). From an empty build folder it ran the flow,
+  sign-off's extraction of the base, the ECO round, the sign-off run and the
+  project's scripts (final-24: SIGNOFF PASS, 30 checks, TRUNK PASS, hand-off
+  23 of 23), on a database with the hash of final-23's
+  (runs/rebuild_24.rst).
 * Release 2.0's RTL: the delay window folded into rtl/, model/ and tb/, so
   that tb/ equals the locked testbench (LOCK PASS), the loop and BAD_FRAMES
   repairs of commit 3b3680e, and an integration beside each FIT (commit
@@ -265,6 +276,15 @@ Closed:
   directed testbench (tb/).
 * Own checks, each seen to fail on a bad input (`make negative`,
   runs/negative_checks.rst).
+* Two one-line faults that passed every CI test, u_power's DRAINING branch
+  taking `!(mode_hold)` and the estimator's MAC loading on `!(mac_start)`,
+  each have a directed run in tb/sbs_loop_tb.sv (commit caf07a8, run record
+  runs/fault_tests.rst): drain reads STATUS at set times after the 800-cycle
+  drain (HOLD on a move to HOLD, DRAINING on a move to STANDBY), and
+  edge_bins expects the fit's last pair, bins 126 and 127, to weigh as much
+  as bins 125 and 126. Each run fails on its fault and passes on the design;
+  the RTL is unchanged. Function checks with them (run fn03): bench 17 of
+  17, coverage 99.46% and 98.94%, mutants 27 of 30 and 18 of 20.
 
 Open and known weaknesses:
 
@@ -304,6 +324,15 @@ Open and known weaknesses:
   offset of doc/integration.rst, section 4. The placement halo of 10 um for
   the chip was not tried at chip level. The abstract's wire areas per pin
   count bends twice and leave vias out.
+* The routed base alone does not meet the slew limit at three SRAM data
+  pins, which the ECO round mends: `signoff run signoff/sbs.toml --only
+  electrical,slack -D variant=base` on base-24 (run base-el24) gave
+  u_xspec.u_bank1.u_macro/A_DIN[37] 0.6165 ns, u_bank0 A_DIN[44] 0.6109 ns
+  and u_bank1 A_DIN[33] 0.5977 ns at slow against 0.5952 ns, in func and
+  shift, while slack passed (setup +0.457 ns, hold +0.050 ns). The flow's
+  repair on global-routing parasitics does not see these slews at sign-off's
+  extraction. `make signoff SIGNOFF_VARIANT=base` signs off the base alone
+  and fails there; the release is the ECO round's database.
 * The power by state comes from windows of the testbench at the typical
   corner only; the decoupling cells' benefit is not measured. A closed loop
   whose fits load nothing, where the FITs follow at once and the estimator's
@@ -484,7 +513,7 @@ Other targets:
 | `make place` | floorplan, grid, scan replacement and stitching, read-data registers at their pins, spare islands, placement, checks |
 | `make cts` | the planned trunk, leaf trees sized to their loads, balancing, spare flops locked, repair |
 | `make route`, `make finish` | global routing with timing and antenna repair and decaps, detailed routing, fill, final report, GDS |
-| `make signoff` | every stage that changed, `signoff run signoff/sbs.toml` on the routed base, the project's own scripts on it and the hand-off views; `SIGNOFF_FLAGS=--release` or `--record` is passed on, and `SIGNOFF_VARIANT` names an ECO round's database instead |
+| `make signoff` | every stage that changed up to the ECO round (`make finish`, sign-off's extraction of the base, `make eco`), `signoff run signoff/sbs.toml` on the ECO round's database (variant base_eco, the release), the project's own scripts on it and the hand-off views; `SIGNOFF_FLAGS=--release` or `--record` is passed on, and `SIGNOFF_VARIANT=base` names the routed base alone, which fails electrical (section Status) |
 | `make eco` | one round on sign-off's extraction of the routed base (variant base_eco): clk_smp balance (flow/eco_balance.tcl) and timing repair, for a residue that the flow leaves |
 | `make metal-eco` | a metal-only change on a routed database (METAL_START, by default base_eco): flow/metal_eco.tcl joins the spare cells that flow/metal_edits.tcl names to signal nets and routes again, into variant base_eco_metal; `signoff run signoff/sbs_metal.toml -D variant=base_eco_metal` signs it off with the frozen check against base_eco |
 | `make handoff` | hand-off views of the final database into build/handoff |
@@ -515,7 +544,7 @@ Build outputs go to build/, which is never committed.
 |---|---|
 | doc/ | specification, interface and integration notes, design review |
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | the self-checking testbench and its SRAM models (locked by sign-off), and the directed testbench of the loop schedule and BAD_FRAMES (sbs_loop_tb.sv) |
+| tb/ | the self-checking testbench and its SRAM models (locked by sign-off), and the directed testbench of the loop schedule, BAD_FRAMES, the drain sequence and the fit's edge bins (sbs_loop_tb.sv) |
 | model/ | bit-exact reference model, its tests and the vector generator |
 | tests/cases/ | vectors written by the model |
 | tests/scan/, tests/xcheck/, tests/proof/ | scan shift and four-state simulations, the window comparisons' proof |
