@@ -215,18 +215,21 @@ signoff: $(SIGNOFF_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB) SCAN_CHAINS=$(SIGNOFF_RESULTS)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory gated-share GATED_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(FINAL_ODB) HANDOFF_GDS=$(SIGNOFF_RESULTS)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # GDS, LEF abstract, netlists, Liberty views, stand-alone SDC, SPEF and the
-# trunk report of the final database, with their checks. HANDOFF_SPEF names
-# sign-off's extraction with %s for the corner; where it is missing, the views
-# are timed on a nominal extraction of their own.
+# trunk report of the final database, with their checks. By default that is
+# the database that make signoff signs off (SIGNOFF_VARIANT, the ECO round's,
+# which is the release) with the extraction that its sign-off run wrote;
+# HANDOFF_ODB, HANDOFF_GDS and HANDOFF_SPEF (%s for the corner) name another.
+# Where the SPEF is missing, the views are timed on a nominal extraction of
+# their own.
 HANDOFF_DIR  ?= $(BUILD)/handoff
-HANDOFF_ODB  ?= $(RESULTS)/6_final.odb
-HANDOFF_GDS  ?= $(RESULTS)/6_final.gds
+HANDOFF_ODB  ?= $(FINAL_ODB)
+HANDOFF_GDS  ?= $(SIGNOFF_RESULTS)/6_final.gds
 HANDOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/%s.spef
 HANDOFF_JOBS ?= 3
 
