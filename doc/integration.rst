@@ -28,10 +28,14 @@ those of releases 1.1 and 1.2.
 1. Views
 ========
 
-The views are built by ``make handoff`` from the final routed database into
-build/handoff. HANDOFF_ODB and HANDOFF_GDS name the database and its GDS, and
-HANDOFF_SPEF names sign-off's extraction, with %s for the corner. The views
-are listed below.
+The views are built into build/handoff by ``make handoff``, which is also
+the last step of ``make signoff``. By default they come from the database
+that ``make signoff`` signs off, the ECO round's (variant base_eco, the
+release), and are timed on the extraction that its sign-off run wrote
+(build/signoff/sbs/parasitics). Given SIGNOFF_VARIANT, both targets take
+that variant's database instead; HANDOFF_ODB, HANDOFF_GDS and HANDOFF_SPEF
+(with %s for the corner) name another database, its GDS and its extraction.
+The views are listed below.
 
 ========================  ====================================  =====================================================================
 View                      File                                  Source

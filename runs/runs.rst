@@ -109,6 +109,10 @@ base-24     caf07a8       GDS                 \-      \-      \-      0         
 base-el24   caf07a8       sign-off, part      +0.457  \-      +0.050  \-        \-   \-          rebuild_24.rst
 eco-24      bbf6ac2       ECO, GDS            +0.341  0       +0.066  \-        0    \-          rebuild_24.rst
 final-24    bbf6ac2       ECO, --record       +0.341  0       +0.066  \-        0    1,171,090   rebuild_24.rst
+ho-before   f61835d       hand-off            \-      \-      \-      \-        \-   \-          handoff_default.rst
+ho-after    2d2524c       hand-off            \-      \-      \-      \-        \-   \-          handoff_default.rst
+final-25    2d2524c       whole, --record     +0.341  0       +0.066  \-        0    1,171,090   handoff_default.rst
+ho-25       2d2524c       hand-off            \-      \-      \-      \-        \-   \-          handoff_default.rst
 ==========  ============  ==================  ======  ======  ======  ========  ===  ==========  =====================
 
 Slack at place-2 and place-3 is with ideal clocks; trunk2's is with the built
@@ -243,3 +247,12 @@ over the slew limit), eco-24 the ECO round and final-24 the sign-off run
 that plain ``make signoff SIGNOFF_FLAGS=--record`` ran on it (SIGNOFF PASS,
 30 checks; TRUNK PASS; eco-24's database has the hash of eco-23's;
 runs/rebuild_24.rst).
+
+ho-before is ``make handoff`` alone in final-24's build folder before the
+hand-off target took the release by default (13 of 23 tasks, on the routed
+base's database against the release's extraction), ho-after the same after
+that change (23 of 23, views equal to final-24's). final-25 is ``make
+signoff SIGNOFF_FLAGS=--record`` in an empty build folder after the change
+(SIGNOFF PASS, 30 checks; TRUNK PASS; hand-off 23 of 23; the database has
+final-23's hash) and ho-25 ``make handoff`` alone after it (23 of 23;
+runs/handoff_default.rst).

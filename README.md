@@ -77,8 +77,8 @@ release 1.2's figure (final-14, commit 69e0d17).
 | LVS | clean | 13 of 13 | final-23, lvs | 13 of 13 |
 | DRC, main and extra decks | 0 markers | 0 (3 of 3 items, 2,854 s) | final-23, drc | 0 |
 | Slew, capacitance and fanout | Liberty limits, fanout 8 | all pins within; electrical passes | final-23, electrical | the same |
-| Registers behind clock gates | 85% | 94.3% (7,938 of 8,415), 94.3% without the 61 spare flops (7,880 of 8,354) | final-23, make gated-share | 94.3% |
-| Scan shift through all 8 chains | pass | pass, 0 errors, chains 1,044 to 1,045 | final-23, make scan-sim | pass |
+| Registers behind clock gates | 85% | 94.3% (7,938 of 8,415), 94.3% without the 61 spare flops (7,880 of 8,354) | final-23, gated share in make signoff | 94.3% |
+| Scan shift through all 8 chains | pass | pass, 0 errors, chains 1,044 to 1,045 | final-23, scan shift in make signoff | pass |
 | Four-state reset simulation | pass | pass (14,259 checks, 0 unknown) | final-23, make xcheck | pass |
 | Hand-off views | pass | pass, 23 of 23 tasks, the trunk and the pin table among them | final-23, make handoff | pass |
 | Utilisation at the start of placement | 54% | 54.18% | fp1 placement, CI floorplan check | 53.91% |
@@ -231,6 +231,12 @@ Closed:
   project's scripts (final-24: SIGNOFF PASS, 30 checks, TRUNK PASS, hand-off
   23 of 23), on a database with the hash of final-23's
   (runs/rebuild_24.rst).
+* `make handoff` takes the same database by default, with the extraction
+  that the sign-off run of `make signoff` wrote (commit 2d2524c). Run alone
+  after `make signoff` in an empty build folder (final-25, SIGNOFF PASS, 30
+  checks, the database with final-23's hash), it passed 23 of 23 tasks and
+  wrote the views that the hand-off step of `make signoff` wrote (run ho-25,
+  runs/handoff_default.rst).
 * Release 2.0's RTL: the delay window folded into rtl/, model/ and tb/, so
   that tb/ equals the locked testbench (LOCK PASS), the loop and BAD_FRAMES
   repairs of commit 3b3680e, and an integration beside each FIT (commit
@@ -516,17 +522,17 @@ Other targets:
 | `make signoff` | every stage that changed up to the ECO round (`make finish`, sign-off's extraction of the base, `make eco`), `signoff run signoff/sbs.toml` on the ECO round's database (variant base_eco, the release), the project's own scripts on it and the hand-off views; `SIGNOFF_FLAGS=--release` or `--record` is passed on, and `SIGNOFF_VARIANT=base` names the routed base alone, which fails electrical (section Status) |
 | `make eco` | one round on sign-off's extraction of the routed base (variant base_eco): clk_smp balance (flow/eco_balance.tcl) and timing repair, for a residue that the flow leaves |
 | `make metal-eco` | a metal-only change on a routed database (METAL_START, by default base_eco): flow/metal_eco.tcl joins the spare cells that flow/metal_edits.tcl names to signal nets and routes again, into variant base_eco_metal; `signoff run signoff/sbs_metal.toml -D variant=base_eco_metal` signs it off with the frozen check against base_eco |
-| `make handoff` | hand-off views of the final database into build/handoff |
+| `make handoff` | hand-off views into build/handoff of the database that `make signoff` signs off (SIGNOFF_VARIANT, by default base_eco, the release), timed on the extraction that its sign-off run wrote (build/signoff/sbs/parasitics); HANDOFF_ODB, HANDOFF_GDS and HANDOFF_SPEF (%s for the corner) name another database and its extraction |
 | `make power-sources` | writes signoff/power_sources.toml, the IR-drop feed points at the chip's TopMetal2 crossings, from the floorplan |
 | `make negative` | each own check run on a bad input, which it must fail |
 | `make window-proof` | Yosys's sat proves the estimator's window comparisons equal to 18-bit sums for every input, and must fail on a spoiled form |
-| `make trunk-report` | insertion, skew and enable slack per region at both corners |
+| `make trunk-report` | insertion, skew and enable slack per region at both corners, on the routed base's clock-tree database (4_cts.odb) by default; TRUNK_ODB and TRUNK_SPEF (%s for the corner) name another, and `make signoff` runs it on its database with sign-off's extraction |
 | `signoff run signoff/sbs_density.toml --only drc -D variant=base_eco` | the kit's density rules on the block without fill, which fail (runs/density.rst) |
 | `signoff run signoff/sbs_loop.toml --only power,ir` | power and drop in RUN with the loop closed (also sbs_stream.toml, sbs_standby.toml; runs/power_states.rst) |
 | `openroad -python -exit flow/power_groups.py ODB TABLE OUT` | sign-off's per-instance power summed by group and clock region |
 | `openroad -python -exit flow/bank_nets.py ODB` | wire length of the cross-spectrum banks' nets and of the read port |
 | `SBS_CORR_ODB=... SBS_CORR_PARASITICS=... openroad -exit flow/correlation.tcl` | setup slack of one stage at slow, with the banks' paths when SBS_CORR_BANKS=1 |
-| `make scan-sim` | shift through every scan chain of the stitched netlist |
+| `make scan-sim` | shift through every scan chain of the stitched netlist, of the placed base (3_place.odb) by default; SCAN_ODB and SCAN_CHAINS name another, and `make signoff` runs it on its database |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `python3 model/gen_vectors.py` | regenerates tests/cases from the model |
 
@@ -534,7 +540,10 @@ flow/eco_function.tcl, eco_timing.tcl, eco_route.tcl and eco_patch.py are
 not run by the build and stay for a later change: eco_patch.py writes a functional patch
 from two synthesised netlists, eco_function.tcl applies it to a routed
 database, and eco_timing.tcl repairs on sign-off's extraction; release 1.2's
-Makefile (commit 0b4cbbf) shows how they are called.
+Makefile (commit 0b4cbbf) shows how they are called. flow/metal_eco.tcl and
+flow/metal_edits.tcl, with eco_route.tcl, are run only by `make metal-eco`,
+which is in the Makefile since commit c469221 (trial mo1, run record
+runs/metal_eco.rst); neither `make signoff` nor CI runs it.
 
 Build outputs go to build/, which is never committed.
 
