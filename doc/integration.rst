@@ -33,9 +33,11 @@ the last step of ``make signoff``. By default they come from the database
 that ``make signoff`` signs off, the ECO round's (variant base_eco, the
 release), and are timed on the extraction that its sign-off run wrote
 (build/signoff/sbs/parasitics). Given SIGNOFF_VARIANT, both targets take
-that variant's database instead; HANDOFF_ODB, HANDOFF_GDS and HANDOFF_SPEF
-(with %s for the corner) name another database, its GDS and its extraction.
-The views are listed below.
+that variant's database instead; ``make handoff`` then needs the extraction
+of a ``make signoff`` run of the same variant, and fails where the SPEF does
+not cover the database. HANDOFF_ODB, HANDOFF_GDS and HANDOFF_SPEF (with %s
+for the corner) name another database, its GDS and its extraction. The
+views are listed below.
 
 ========================  ====================================  =====================================================================
 View                      File                                  Source

@@ -99,3 +99,7 @@ different from final-24's.
 * A failing hand-off leaves in build/handoff the views of tasks that did not
   run again (the Liberty views in ho-before); the target does not clear the
   folder first. The summary's HANDOFF FAIL is the only mark of it.
+* ``make handoff SIGNOFF_VARIANT=base`` after a ``make signoff`` of base_eco
+  pairs the base's database with the release's extraction, as ho-before
+  did, and fails the same way; it was not run after the change. The
+  extraction comes from the last ``make signoff`` run, whatever its variant.
